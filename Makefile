@@ -22,7 +22,15 @@ SYNTH_STAMP := $(RESULTS_DIR)/stamps/1_synth
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
-COMMON := flow/settings.mk flow/platform.tcl $(STAGE)
+# Each stage's stamp covers its scripts and the settings that it reads (@NAME)
+COMMON := flow/platform.tcl $(STAGE) @PLATFORM_DIR @SYNTH_VT
+SYNTH_SETTINGS := @DESIGN @LANES @CLOCK_PERIOD_PS @DONT_USE_CELLS @ABC_DONT_USE
+FLOORPLAN_SETTINGS := @LANES @CORE_WIDTH_UM @CORE_HEIGHT_UM @CORE_MARGIN_UM @PIN_CHANNEL_UM @MACRO_HALO_UM \
+  @TAP_CELL @TAP_DISTANCE_UM
+PINS_SETTINGS := @LANES @MACRO_HALO_UM @PIN_LAYER_HORIZONTAL @PIN_LAYER_VERTICAL
+PDN_SETTINGS := @MACRO_HALO_UM
+PLACE_SETTINGS := @DONT_USE_CELLS @FLOW_SDC @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @PLACE_DENSITY \
+  @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS @SCAN_CHAINS_CORE @SCAN_CHAIN_FABRIC
 
 .PHONY: all libs synth scan floorplan pins pdn place check early image clean_results
 
@@ -39,28 +47,28 @@ libs:
 	done
 
 synth: libs
-	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v design.json $(RTL_FILES) flow/1_synth.tcl $(COMMON) -- \
+	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v design.json $(RTL_FILES) flow/1_synth.tcl $(COMMON) $(SYNTH_SETTINGS) -- \
 	  yosys -c flow/1_synth.tcl
 
 scan: synth
-	@$(STAGE) 2_scan_swap $(RESULTS_DIR)/2_scan_swap.odb $(NETLIST) $(SYNTH_STAMP) flow/2_scan_swap.tcl $(COMMON) -- \
+	@$(STAGE) 2_scan_swap $(RESULTS_DIR)/2_scan_swap.odb $(NETLIST) $(SYNTH_STAMP) flow/2_scan_swap.tcl $(COMMON) @DESIGN -- \
 	  $(OPENROAD) flow/2_scan_swap.tcl
 
 floorplan: scan
-	@$(STAGE) 3_floorplan $(RESULTS_DIR)/3_floorplan.odb $(RESULTS_DIR)/stamps/2_scan_swap flow/3_floorplan.tcl $(COMMON) -- \
+	@$(STAGE) 3_floorplan $(RESULTS_DIR)/3_floorplan.odb $(RESULTS_DIR)/stamps/2_scan_swap flow/3_floorplan.tcl $(COMMON) $(FLOORPLAN_SETTINGS) -- \
 	  $(OPENROAD) flow/3_floorplan.tcl
 
 pins: floorplan
-	@$(STAGE) 4_pins $(RESULTS_DIR)/4_pins.odb $(RESULTS_DIR)/stamps/3_floorplan flow/4_pins.tcl $(COMMON) -- \
+	@$(STAGE) 4_pins $(RESULTS_DIR)/4_pins.odb $(RESULTS_DIR)/stamps/3_floorplan flow/4_pins.tcl $(COMMON) $(PINS_SETTINGS) -- \
 	  $(OPENROAD) flow/4_pins.tcl
 
 pdn: pins
-	@$(STAGE) 5_pdn $(RESULTS_DIR)/5_pdn.odb $(RESULTS_DIR)/stamps/4_pins flow/5_pdn.tcl $(COMMON) -- \
+	@$(STAGE) 5_pdn $(RESULTS_DIR)/5_pdn.odb $(RESULTS_DIR)/stamps/4_pins flow/5_pdn.tcl $(COMMON) $(PDN_SETTINGS) -- \
 	  $(OPENROAD) flow/5_pdn.tcl
 
 place: pdn
 	@$(STAGE) 6_place $(RESULTS_DIR)/6_place.odb $(RESULTS_DIR)/stamps/5_pdn flow/6_place.tcl flow/scan_stitch.tcl \
-	  constraints/eif_flow.sdc constraints/eif_func.sdc $(COMMON) -- \
+	  constraints/eif_flow.sdc constraints/eif_func.sdc $(COMMON) $(PLACE_SETTINGS) -- \
 	  $(OPENROAD) flow/6_place.tcl
 
 include flow/backend.mk
@@ -89,13 +97,21 @@ placed_timing:
 	$(OPENROAD) flow/report_placed.tcl > $(REPORTS_DIR)/6_place_func.txt
 
 # Checks that the floorplan check rejects a bad input: a two-lane database
-# read as three lanes must fail
+# read as three lanes, or held to another outline, must fail
 check_fail:
 	@if LANES=3 openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(RESULTS_DIR)/6_place.odb \
 	    > $(REPORTS_DIR)/check_floorplan_bad.txt 2>&1; then \
 	  echo "check_floorplan passed a database of the wrong lane count"; exit 1; \
 	else \
 	  echo "check_floorplan rejected a database of the wrong lane count, as it must"; \
+	fi
+	@if CORE_WIDTH_UM=235.008 openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(RESULTS_DIR)/6_place.odb \
+	    > $(REPORTS_DIR)/check_floorplan_outline.txt 2>&1; then \
+	  echo "check_floorplan passed a database against another outline"; exit 1; \
+	elif ! grep -q "FAIL outline: core" $(REPORTS_DIR)/check_floorplan_outline.txt; then \
+	  echo "check_floorplan failed against another outline, but not on the outline"; exit 1; \
+	else \
+	  echo "check_floorplan rejected a database against another outline, as it must"; \
 	fi
 
 # Continuous integration: lock, RTL, bench and mutants; the flow through
@@ -118,19 +134,7 @@ signoff: gds
 
 .PHONY: ci check_fail signoff placed_timing
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at both corners, netlist, SDC,
-# pin order and clock report
-VIEWS_DIR := build/views
-views: gds
-	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/eif.gds
-	cp constraints/eif_func.sdc constraints/eif_shift.sdc $(RESULTS_DIR)/pin_order.csv $(VIEWS_DIR)/
-	-$(MAKE) clock_report
-	cp $(REPORTS_DIR)/clock_report.txt $(VIEWS_DIR)/
-
-.PHONY: views
+include flow/views.mk
 
 # Hold at the fast corner to the SRAM write data pins of a stage's database
 REPORT_STAGE ?= 7_cts

@@ -1,4 +1,4 @@
-# Floorplan: outline from the utilization target, macro rows, taps
+# Floorplan: fixed outline, macro rows, taps
 source $::env(FLOW_DIR)/platform.tcl
 
 read_db $::env(RESULTS_DIR)/2_scan_swap.odb
@@ -24,18 +24,18 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, macros %.0f um2 in %d" $cell_area $macro_area [llength $macros]]
 
 # Outline
-# Taps take one tap width in every tap distance of each row.
-set tap_master [$db findMaster $::env(TAP_CELL)]
-set tap_share [expr {double([$tap_master getWidth]) / $dbu / $::env(TAP_DISTANCE_UM)}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# The outline was sized at RTL freeze from the utilization target and is
+# fixed since, so that a change in synthesis can't move it.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set tap_master [$db findMaster $::env(TAP_CELL)]
+set tap_share [expr {double([$tap_master getWidth]) / $dbu / $::env(TAP_DISTANCE_UM)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% with taps" \
+  $core_width $core_height $die_width $die_height $utilization]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

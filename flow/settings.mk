@@ -14,10 +14,18 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export ABC_DONT_USE = FAx1_ASAP7_75t_*
 
 # Floorplan
-# Cells, taps and macros over the core, and the outline's width over height
+# The outline was sized at RTL freeze for 53% of cells, taps and macros over
+# the core at 1.6:1 and is fixed since. Three lanes keep their trial outline.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
+ifeq ($(LANES),3)
+export CORE_WIDTH_UM = 286.038
+export CORE_HEIGHT_UM = 178.740
+else
+export CORE_WIDTH_UM = 234.954
+export CORE_HEIGHT_UM = 146.610
+endif
 export PIN_CHANNEL_UM = 10
 export MACRO_HALO_UM = 2
 export TAP_CELL = TAPCELL_ASAP7_75t_R
@@ -29,7 +37,13 @@ export PIN_LAYER_VERTICAL = M5
 
 # Placement
 export FLOW_SDC = constraints/eif_flow.sdc
-export PLACE_DENSITY = 0.62
+# Cells cover about a fifth of the core outside the macros. At 0.62 the
+# placer packed them into the pin channels and row mouths and left the middle
+# empty; 0.40 spreads them out of the channels.
+export PLACE_DENSITY = 0.40
+# Slew and capacitance repair keeps this margin in percent, for the routed
+# wires that placement parasitics underestimate
+export REPAIR_SLEW_MARGIN_PCT = 15
 export SCAN_CHAINS_CORE = 11
 export SCAN_CHAIN_FABRIC = 11
 export SETUP_SLACK_MARGIN_PS = 0

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Runs one flow stage when the hash of its inputs differs from its stamp
 #   flow/stage.sh STAGE OUTPUT INPUT... -- COMMAND...
+# An input is a file, whose content counts, or @NAME, a setting whose value
+# counts. A stage names only the files and settings that it reads.
 set -euo pipefail
 
 stage=$1
@@ -21,19 +23,22 @@ stamps=$RESULTS_DIR/stamps
 logs=$RESULTS_DIR/logs
 mkdir -p "$stamps" "$logs" "$REPORTS_DIR"
 
-# Content of every input file, and the settings that reach the scripts
+# Content of every input file and the value of every setting
 hash=$(
-  {
-    for input in "${inputs[@]}"; do
-      if [[ ! -f $input ]]; then
-        echo "stage.sh: $stage input $input is missing" >&2
-        exit 2
-      fi
-      printf '%s ' "$input"
-      sha256sum <"$input"
-    done
-    env | grep -E '^(DESIGN|LANES|NETLIST|RTL_FILES|SYNTH_VT|DONT_USE_CELLS|ABC_DONT_USE|FLOW_SDC|CLOCK_PERIOD_PS|CORE_|PIN_|MACRO_|TAP_|PLACE_|SCAN_|SETUP_|HOLD_|MIN_ROUTING|MAX_ROUTING|CTS_|GRT_|DRT_|FILL_|MIN_CLOCK|NUM_THREADS)' | sort
-  } | sha256sum | cut -d' ' -f1
+  for input in "${inputs[@]}"; do
+    if [[ $input == @* ]]; then
+      name=${input#@}
+      printf '%s=%s\n' "$name" "${!name-<unset>}"
+      continue
+    fi
+    if [[ ! -f $input ]]; then
+      echo "stage.sh: $stage input $input is missing" >&2
+      exit 2
+    fi
+    printf '%s ' "$input"
+    sha256sum <"$input"
+  done | sha256sum | cut -d' ' -f1
+  exit "${PIPESTATUS[0]}"
 )
 
 if [[ -f $stamps/$stage && -f $output && $(cat "$stamps/$stage") == "$hash" ]]; then

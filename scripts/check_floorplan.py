@@ -43,7 +43,10 @@ def settings():
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
-    for key in ("CORE_UTILIZATION", "CORE_ASPECT", "MACRO_HALO_UM", "SCAN_CHAINS_CORE", "SCAN_CHAIN_FABRIC", "MAX_ROUTING_LAYER", "LANES", "PIN_CHANNEL_UM"):
+    for key in ("LANES", "CORE_WIDTH_UM", "CORE_HEIGHT_UM", "CORE_MARGIN_UM"):
+        if key in os.environ:
+            values[key] = os.environ[key]
+    for key in ("CORE_WIDTH_UM", "CORE_HEIGHT_UM", "CORE_MARGIN_UM", "CORE_UTILIZATION", "CORE_ASPECT", "MACRO_HALO_UM", "SCAN_CHAINS_CORE", "SCAN_CHAIN_FABRIC", "MAX_ROUTING_LAYER", "LANES", "PIN_CHANNEL_UM"):
         if key not in values:
             raise SystemExit("check_floorplan: %s has no %s" % (SETTINGS, key))
     return values
@@ -70,6 +73,14 @@ def box_um(box, dbu):
 def check_outline(block, config, dbu):
     core = box_um(block.getCoreArea(), dbu)
     width, height = core[2] - core[0], core[3] - core[1]
+    die = box_um(block.getDieArea(), dbu)
+    margin = float(config["CORE_MARGIN_UM"])
+    expected = (margin, margin, margin + float(config["CORE_WIDTH_UM"]), margin + float(config["CORE_HEIGHT_UM"]))
+    if any(abs(a - b) > 0.001 for a, b in zip(core, expected)):
+        fail("outline: core %s um, the fixed outline is %s" % (core, expected))
+    expected_die = (0.0, 0.0, expected[2] + margin, expected[3] + margin)
+    if any(abs(a - b) > 0.001 for a, b in zip(die, expected_die)):
+        fail("outline: die %s um, the fixed outline is %s" % (die, expected_die))
     aspect = width / height
     target = float(config["CORE_ASPECT"])
     if abs(aspect - target) > ASPECT_TOLERANCE * target:
