@@ -30,6 +30,30 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 
+# A register that drives a port through an inverter takes the port's name,
+# which makes the SPEF's port nodes read as instance pins. Such registers get
+# a _reg after their base name.
+tee -q -o $results/1_synth_ports.txt select -list x:*
+tee -q -o $results/1_synth_flops.txt select -list t:*DFF*
+set ports {}
+foreach line [split [read [set file [open $results/1_synth_ports.txt]]] \n] {
+  if {[regexp {^[^/]+/(.+)$} $line -> name]} {
+    lappend ports $name
+  }
+}
+close $file
+set renamed 0
+yosys cd $::env(DESIGN)
+foreach line [split [read [set file [open $results/1_synth_flops.txt]]] \n] {
+  if {[regexp {^[^/]+/(([^\[]+)(\[[0-9]+\])?)$} $line -> name base index] && $base in $ports} {
+    yosys rename $name ${base}_reg$index
+    incr renamed
+  }
+}
+close $file
+yosys cd ..
+puts "synth: $renamed registers renamed apart from their ports"
+
 # Flops
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
