@@ -17,7 +17,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 detailed_placement
 
 # Setup repair

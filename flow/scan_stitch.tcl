@@ -112,14 +112,54 @@ proc clock_group {flop} {
   return [$net getName]
 }
 
+# Groups follow each other nearest first, each entered at whichever end lies
+# nearer, so that no link between groups crosses the stripe. Taken in name
+# order, such links ran up to a stripe's height and broke the slew limit at
+# the SI pins they reached.
+proc distance {a b} {
+  return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+
 proc serpentine_by_clock {flops} {
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [clock_group $flop] $flop
   }
-  set order {}
+  set runs {}
   foreach group [lsort [dict keys $groups]] {
-    lappend order {*}[serpentine [dict get $groups $group]]
+    lappend runs [serpentine [dict get $groups $group]]
+  }
+  # Start at the run that begins furthest south
+  set start 0
+  for {set i 1} {$i < [llength $runs]} {incr i} {
+    if {[lindex $runs $i 0 2] < [lindex $runs $start 0 2]} {
+      set start $i
+    }
+  }
+  set order [lindex $runs $start]
+  set runs [lreplace $runs $start $start]
+  while {[llength $runs]} {
+    set here [lindex $order end]
+    set best 0
+    set best_distance ""
+    set best_reversed 0
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+      set run [lindex $runs $i]
+      foreach reversed {0 1} end [list [lindex $run 0] [lindex $run end]] {
+        set length [distance $here $end]
+        if {$best_distance eq "" || $length < $best_distance} {
+          set best $i
+          set best_distance $length
+          set best_reversed $reversed
+        }
+      }
+    }
+    set run [lindex $runs $best]
+    if {$best_reversed} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    set runs [lreplace $runs $best $best]
   }
   return $order
 }
