@@ -18,11 +18,12 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 export LIB_COPY_DIR := build/asap7_lib
 
 export NETLIST := $(RESULTS_DIR)/1_synth.v
-SYNTH_STAMP := $(RESULTS_DIR)/stamps/1_synth
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
-# Each stage's stamp covers its scripts and the settings that it reads (@NAME)
+# Each stage's stamp covers its scripts and the settings that it reads (@NAME).
+# Scan swap reads the netlist's content, so a synthesis that gives the same
+# netlist reruns nothing after it.
 COMMON := flow/platform.tcl $(STAGE) @PLATFORM_DIR @SYNTH_VT
 SYNTH_SETTINGS := @DESIGN @LANES @CLOCK_PERIOD_PS @DONT_USE_CELLS @ABC_DONT_USE
 FLOORPLAN_SETTINGS := @LANES @CORE_WIDTH_UM @CORE_HEIGHT_UM @CORE_MARGIN_UM @PIN_CHANNEL_UM @MACRO_HALO_UM \
@@ -47,11 +48,11 @@ libs:
 	done
 
 synth: libs
-	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v design.json $(RTL_FILES) flow/1_synth.tcl $(COMMON) $(SYNTH_SETTINGS) -- \
+	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v $(RTL_FILES) flow/1_synth.tcl $(COMMON) $(SYNTH_SETTINGS) @RTL_FILES -- \
 	  yosys -c flow/1_synth.tcl
 
 scan: synth
-	@$(STAGE) 2_scan_swap $(RESULTS_DIR)/2_scan_swap.odb $(NETLIST) $(SYNTH_STAMP) flow/2_scan_swap.tcl $(COMMON) @DESIGN -- \
+	@$(STAGE) 2_scan_swap $(RESULTS_DIR)/2_scan_swap.odb $(NETLIST) flow/2_scan_swap.tcl $(COMMON) @DESIGN -- \
 	  $(OPENROAD) flow/2_scan_swap.tcl
 
 floorplan: scan

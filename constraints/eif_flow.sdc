@@ -11,3 +11,9 @@ unset_case_analysis [get_ports scan_en]
 # has the whole period. Timed at the functional clock here it would fill the
 # tree with repair buffers, so only its hold check is kept in the flow.
 set_false_path -setup -from [get_ports scan_en]
+
+# Core reset in shift
+# In shift mode the tester drives core_rst_n like any input, with no hold
+# exception, so the flow times its hold and removal checks into the reset
+# synchronizer and repairs them.
+unset_path_exceptions -hold -from [get_ports core_rst_n]

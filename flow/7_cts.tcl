@@ -35,39 +35,166 @@ proc clock_root_net {port} {
 }
 set core_net [clock_root_net core_clk]
 
-# SRAM clock pins
-# The tree builder puts macros on a tree of their own, clocked apart from the
-# registers. Their pins leave the net here and are hung on the register tree
-# once it is built.
-set sram_pins {}
-foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock] && $::env(CTS_SRAM_PINS) eq "register_tree"} {
-    lappend sram_pins $iterm
+# Clock structure
+# Every register, SRAM clock pin and clock gate hangs below one leaf driver:
+# a copy of its clock gate, a leaf buffer for free-running registers, or a
+# buffer beside an SRAM clock pin. Above the leaf drivers, levels of buffers
+# group the level below by location, so that every leaf driver sits the same
+# number of levels below the root. A trunk from the clock pin feeds the root.
+proc split_sinks {sinks size diameter} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $dx + $dy <= $diameter} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+    [split_sinks [lrange $sorted $half end] $size $diameter]]
+}
+
+proc centroid {group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  return [list $x $y]
+}
+
+# A driver of the given master beside a group of sinks, which leave their
+# net for the driver's output
+proc drive_group {master name group} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $driver setLocation {*}[centroid $group]
+  $driver setPlacementStatus PLACED
+  return $driver
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne [$net getFirstOutput] && [$iterm isInputSignal]} {
+      lappend result [list $iterm {*}[iterm_center $iterm]]
+    }
+  }
+  return $result
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set leaf_diameter [expr {round($::env(CTS_LEAF_DIAMETER_UM) * $dbu)}]
+
+# Clock gates at the leaves
+# A gate that clocks 100 to 270 registers across a lane got a tree of three
+# levels of its own, which put its registers 200 ps behind the gate and a
+# stage behind the free-running ones. Each gate is copied instead, one copy
+# beside each group of its registers.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
-foreach iterm $sram_pins {
-  $iterm disconnect
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [loads $gated]
+  if {![llength $sinks]} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set groups [split_sinks $sinks $::env(CTS_LEAF_FANOUT) $leaf_diameter]
+  $gate setLocation {*}[centroid [lindex $groups 0]]
+  $gate setPlacementStatus PLACED
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set copy [drive_group $::env(CTS_GATE_CELL) "[$gate getName]_copy[incr index]" $group]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    incr copies
+  }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off [$core_net getName]"
+puts "cts: [llength $gates] clock gates, $copies copies at the leaves"
 
-# Trees
-# The builder balances each clock gate's branch against the free-running
-# registers with delay buffers of its own. The root buffer lands at the
-# middle of the sinks, where the trunk will end.
-set cts_args [list \
-  -buf_list $::env(CTS_BUFFERS) \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable]
-if {$::env(CTS_CLUSTER_SIZE) ne ""} {
-  lappend cts_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
+# Leaf drivers of each clock
+# Free-running registers take leaf buffers in groups like the gates' copies.
+# An SRAM clock pin loads 25 fF, as much as a leaf of registers, so each gets
+# a leaf buffer of its own beside the pin.
+set leaf_index 0
+set tree_nets {}
+foreach port {core_clk fabric_clk} {
+  set net [clock_root_net $port]
+  dict set tree_nets $port $net
+  set registers {}
+  foreach load [loads $net] {
+    set inst [[lindex $load 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set buffer [drive_group $::env(CTS_SRAM_BUFFER) clock_sram_[incr leaf_index] [list $load]]
+      [$buffer findITerm A] connect $net
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $load
+    }
+  }
+  foreach group [split_sinks $registers $::env(CTS_LEAF_FANOUT) $leaf_diameter] {
+    set buffer [drive_group $::env(CTS_LEAF_BUFFER) clock_leaf_[incr leaf_index] $group]
+    [$buffer findITerm A] connect $net
+  }
 }
-clock_tree_synthesis {*}$cts_args
+
+# Levels
+# Each level groups the inputs of the level below within a diameter that
+# doubles from level to level, until one root buffer drives them all. The
+# first level takes CTS_LEVEL_FANOUT inputs a buffer. Higher levels span
+# longer wires and take CTS_UPPER_FANOUT, since a root that drove eight
+# branches across the core took 76 ps and slowed the level below it.
+set tree_insts {}
+dict for {port net} $tree_nets {
+  set nodes [loads $net]
+  set diameter [expr {2 * $leaf_diameter}]
+  set level 1
+  set fanout $::env(CTS_LEVEL_FANOUT)
+  set master $::env(CTS_LEVEL_BUFFER)
+  while {[llength $nodes] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_sinks $nodes $fanout $diameter] {
+      set buffer [drive_group $master clock_level${level}_${port}_[incr index] $group]
+      [$buffer findITerm A] connect $net
+      lappend tree_insts $buffer
+      lappend next [list [$buffer findITerm A] {*}[iterm_center [$buffer findITerm A]]]
+    }
+    puts "cts: $port level $level, [llength $next] buffers over [llength $nodes] inputs"
+    set nodes $next
+    set diameter [expr {2 * $diameter}]
+    set fanout $::env(CTS_UPPER_FANOUT)
+    set master $::env(CTS_UPPER_BUFFER)
+    incr level
+  }
+  set root [drive_group $::env(CTS_ROOT_BUFFER) clock_root_$port $nodes]
+  [$root findITerm A] connect $net
+  lappend tree_insts $root
+}
+global_connect
+detailed_placement
+set core_net [dict get $tree_nets core_clk]
 set tree_root $core_net
 
 # Trunk path
-# From the clock pin north along the west end, then east to the root of the
-# register tree, with a buffer every trunk step.
+# From the clock pin north along the west end, then east to the root buffer,
+# with a buffer every trunk step.
 set root_loads [lsearch -all -inline -not -exact [$tree_root getITerms] [$tree_root getFirstOutput]]
 set sum_x 0.0
 set sum_y 0.0
@@ -127,70 +254,6 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set trunk_end [lindex $trunk_nets end]
-
-# SRAM clock pins onto the register tree
-# An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each pin
-# gets a buffer of its own beside it, a copy of the nearest free-running
-# leaf's. It is driven from two levels above that leaf, because the leaves
-# can lie 100 um away, and the balancing below delays it to the registers.
-set leaves {}
-set queue [list $trunk_end]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set registers 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq [$net getFirstOutput]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-        incr buffers
-      }
-    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0 && $buffers == 0} {
-    lappend leaves $net
-  }
-}
-set index 0
-foreach iterm $sram_pins {
-  lassign [iterm_center $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach net $leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf [[$best getFirstOutput] getInst]
-  set source [[$leaf findITerm A] getNet]
-  set parent [[$source getFirstOutput] getInst]
-  if {[is_buffer $parent] && [[[$parent findITerm A] getNet] getFirstOutput] ne "NULL"} {
-    set source [[$parent findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_sram_$index]
-  set net [odb::dbNet_create $block clock_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk behind %s on %s, nearest leaf %s %.1f um away" [[$iterm getInst] getName] \
-    [$buffer getName] [$source getName] [$leaf getName] [expr {double($best_distance) / $dbu}]]
-  incr index
-}
-detailed_placement
 
 # Balance
 # Delay buffers go in front of the early branches: first in front of each
@@ -302,7 +365,7 @@ foreach round {gates leaves leaves} {
       set master [[$inst getMaster] getName]
       if {$round eq "gates" && [string match ICG* $master]} {
         lappend branches [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]
-      } elseif {$round eq "leaves" && [is_buffer $inst] && [regexp {^(clkbuf|clock_sram|clock_delay)} [$inst getName]]} {
+      } elseif {$round eq "leaves" && [is_buffer $inst] && [regexp {^(clock_leaf|clock_sram|clock_delay)} [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} {
           continue
@@ -377,7 +440,7 @@ foreach inst [$block getInsts] {
 }
 set clock_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|clock_trunk|clkload)} [$inst getName]]} {
+  if {[regexp {^(clock_level|clock_root|clock_leaf|clock_sram|clock_trunk)} [$inst getName]]} {
     incr clock_buffers
   }
 }

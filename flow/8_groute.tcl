@@ -31,10 +31,11 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
-# Hold is repaired after the tree. Here, on routed parasitics, the first pass
-# over 5,856 endpoints (mostly scan shift) had not ended after 15 minutes.
+# Hold on routed parasitics. With the tree's skew between gated and free
+# branches, the first pass here over 5,856 endpoints (mostly scan shift) had
+# not ended after 15 minutes; the balanced tree leaves far fewer.
 if {$::env(GRT_REPAIR_HOLD)} {
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
+  if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
         -max_buffer_percent $::env(HOLD_BUFFER_MAX_PCT)} message]} {
     puts "groute: hold repair stopped: $message"
   }

@@ -2,33 +2,39 @@
 #   make cts | groute | route | finish | gds | clock_report
 
 # Clock tree
-# Trunk buffers every step along the west end and then east to the tree root
-export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_STEP_UM ?= 100
+# Tree cells are SLVT, which took 40 ps off the insertion delay of an LVT
+# tree with the same structure. Delay buffers stay LVT.
+# Trunk buffers every step along the west end and then east to the root
+export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_STEP_UM ?= 65
 export CTS_TRUNK_WEST_UM ?= 4
-export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Leaf clusters of at most 30 sinks within 60 um. Left to the tree builder,
-# the clusters gave 107 ps of skew at the slow corner; these gave 66 ps and
-# 36 ps less insertion delay on the same placement.
-export CTS_CLUSTER_SIZE ?= 30
-export CTS_CLUSTER_DIAMETER_UM ?= 60
-# register_tree hangs the SRAM clock pins on the register tree, builder
-# leaves them to the tree builder's macro tree
-export CTS_SRAM_PINS ?= register_tree
+export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
+# Leaf drivers: clock gate copies and leaf buffers for at most this many
+# registers within this half-perimeter, and a buffer at each SRAM clock pin
+export CTS_GATE_CELL ?= ICGx5_ASAP7_75t_SL
+export CTS_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_SL
+export CTS_SRAM_BUFFER ?= BUFx4f_ASAP7_75t_SL
+export CTS_LEAF_FANOUT ?= 24
+export CTS_LEAF_DIAMETER_UM ?= 50
+# Levels between the root and the leaf drivers
+export CTS_LEVEL_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export CTS_LEVEL_FANOUT ?= 10
+export CTS_UPPER_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_UPPER_FANOUT ?= 4
 # Delay buffers that balance the branches, and the delay that one adds
 export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP_PS ?= 22
-# Hold repair may add buffers up to a tenth of the instances. Allowed a
-# quarter, it added 7,560 buffers, 11.5% of standard-cell area against the
-# specification's 10%, and still left hold short, because the misses come
-# from clock skew between gated branches.
-export HOLD_BUFFER_MAX_PCT ?= 10
+# Hold repair may add buffers up to this share of the instances in each
+# stage. The specification's bar is 10% of standard-cell area, which the hold
+# buffer share script checks; at a tenth of the instances the balanced tree's
+# first repair stopped with 5% of area in 3,028 buffers and endpoints left
+# within the margin.
+export HOLD_BUFFER_MAX_PCT ?= 15
 
 # Global route
 export MIN_CLOCK_ROUTING_LAYER ?= M4
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
-export GRT_REPAIR_HOLD ?= 0
+export GRT_REPAIR_HOLD ?= 1
 
 # Detailed route
 export DRT_END_ITERATION ?= 64
@@ -38,34 +44,42 @@ export NUM_THREADS ?= 8
 FILL_MASTERS := FILLER FILLERxp5
 export FILL_CELLS ?= $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
-BACKEND_COMMON := $(COMMON) flow/backend.mk
+BACKEND_COMMON := $(COMMON)
 BACKEND_SDC := constraints/eif_flow.sdc constraints/eif_func.sdc
+CTS_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @CTS_TRUNK_WEST_UM \
+  @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM \
+  @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS \
+  @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
+GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
+  @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT
+ROUTE_SETTINGS := @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER @DRT_END_ITERATION @NUM_THREADS
+FINISH_SETTINGS := @FLOW_SDC @FILL_CELLS
 
 .PHONY: cts groute route finish gds clock_report
 
 cts: place
 	@$(STAGE) 7_cts $(RESULTS_DIR)/7_cts.odb $(RESULTS_DIR)/stamps/6_place flow/7_cts.tcl \
-	  $(BACKEND_SDC) $(BACKEND_COMMON) -- \
+	  $(BACKEND_SDC) $(BACKEND_COMMON) $(CTS_SETTINGS) -- \
 	  $(OPENROAD) flow/7_cts.tcl
 
 groute: cts
 	@$(STAGE) 8_groute $(RESULTS_DIR)/8_groute.odb $(RESULTS_DIR)/stamps/7_cts flow/8_groute.tcl \
-	  $(BACKEND_SDC) $(BACKEND_COMMON) -- \
+	  $(BACKEND_SDC) $(BACKEND_COMMON) $(GROUTE_SETTINGS) -- \
 	  $(OPENROAD) flow/8_groute.tcl
 
 route: groute
 	@$(STAGE) 9_route $(RESULTS_DIR)/9_route.odb $(RESULTS_DIR)/stamps/8_groute flow/9_droute.tcl \
-	  $(BACKEND_COMMON) -- \
+	  $(BACKEND_COMMON) $(ROUTE_SETTINGS) -- \
 	  $(OPENROAD) flow/9_droute.tcl
 
 finish: route
 	@$(STAGE) 10_finish $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/stamps/9_route flow/10_finish.tcl \
-	  $(BACKEND_SDC) $(BACKEND_COMMON) -- \
+	  $(BACKEND_SDC) $(BACKEND_COMMON) $(FINISH_SETTINGS) -- \
 	  $(OPENROAD) flow/10_finish.tcl
 
 gds: finish
 	@$(STAGE) 11_gds $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/stamps/10_finish flow/stream_gds.py \
-	  flow/backend.mk -- \
+	  @DESIGN -- \
 	  klayout -zz -r flow/stream_gds.py -rd def_file=$(RESULTS_DIR)/6_final.def \
 	  -rd gds_file=$(RESULTS_DIR)/6_final.gds -rd top=$(DESIGN)
 

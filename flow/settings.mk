@@ -47,7 +47,10 @@ export REPAIR_SLEW_MARGIN_PCT = 15
 export SCAN_CHAINS_CORE = 11
 export SCAN_CHAIN_FABRIC = 11
 export SETUP_SLACK_MARGIN_PS = 0
-export HOLD_SLACK_MARGIN_PS = 15
+# Hold repair after the tree keeps this margin for the change from placement
+# estimates to routed parasitics, and global route a smaller one
+export HOLD_SLACK_MARGIN_PS = 10
+export GRT_HOLD_MARGIN_PS = 5
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
