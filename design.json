@@ -33,7 +33,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=chains", "+test=errors", "+test=gaps", "+test=access",
                  "+test=ahb", "+test=core_reset +seed=3", "+test=fabric_reset +seed=5",
-                 "+test=both_resets +seed=7", "+test=readback_wait"]
+                 "+test=both_resets +seed=7", "+test=readback_wait",
+                 "+test=scan_hold +seed=11"]
   },
   "spec": "doc/specification.rst",
   "model": "model/eif_model_pkg.sv",

@@ -63,3 +63,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# SRAM pins
+# test_mode and scan_en hold every macro's ce_in and we_in at 0, which the
+# case analysis above propagates, so the macros neither read nor write in
+# this mode and their address and write data pins have no hold requirement.
+# An assertion at each bank checks the enables in every testbench run.
+set_false_path -hold -to [get_pins {*/addr_in* */wd_in*}]

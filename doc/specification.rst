@@ -420,6 +420,17 @@ chain, a chain holds at most about 1,200 flops, and the synchronizer stages
 stay out of the chains. In ``test_mode`` the core reset synchronizer is
 bypassed from the pin. The clock gates' test enable is ``scan_en``.
 
+While ``test_mode`` or ``scan_en`` is 1, every SRAM's ``ce_in`` and
+``we_in`` are held at 0, so a scan shift of random data writes no table entry
+and draws no array power. The first edges after a shift can't write either,
+since the registers behind the enables still hold shifted data until the core
+reset clears them. A tester therefore lowers ``scan_en``, applies
+``core_rst_n`` (and ``fabric_rst_n``) for their minimum lengths with
+``test_mode`` still 1, and only then lowers ``test_mode``. The tables keep
+their contents across a test, and lookups afterwards return the entries
+written before it. Because the macros are idle in ``shift``, their
+``addr_in`` and ``wd_in`` pins carry no hold requirement in that mode.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -13,7 +13,7 @@ How the bench works
 We generate ``core_clk`` from ``+period_ns`` (1.0 ns by default) and
 ``fabric_clk`` at 2.5 ns, started 0.37 ns late plus 10 ps per unit of the
 seed's last digit, so the two clocks never share an edge. ``scan_en``,
-``test_mode`` and ``scan_in`` are held at 0.
+``test_mode`` and ``scan_in`` are held at 0 in every run but ``scan_hold``.
 
 The core side runs at the falling edge of ``core_clk``, where every output is
 settled. At each falling edge the bench:
@@ -62,6 +62,61 @@ correct. Any later delivery of them fails the run. ``in_ready`` must be low
 within 1 ps of the fall of ``core_rst_n`` and at every edge while it is low,
 and high again at most 6 edges after it rises.
 
+Scan and capture
+~~~~~~~~~~~~~~~~
+
+RTL has no scan chains, so ``scan_hold`` shows what it can of a test. The
+functional logic runs with ``scan_en`` or ``test_mode`` at 1 and random data
+on the pins, and afterwards every table must hold what was written before.
+The run fills 12 port, 12 LAG, 12 VLAN and 40 VRF entries with random
+contents and checks 300 cycles of lookups. Both clocks then drop to 100 MHz
+and every input is driven at random in three phases:
+
+=======  =========  ===========  ======  ==================  ===============
+Phase    scan_en    test_mode    Cycles  Core reset pulses   Write bubbles
+=======  =========  ===========  ======  ==================  ===============
+shift    1          0            300     one in 40 cycles    at least 2
+shift    1          1            500     one in 40 cycles    at least 4
+capture  0          1            300     one in 200 cycles   at least 2
+=======  =========  ===========  ======  ==================  ===============
+
+In the first phase only ``scan_en`` can hold the macros and in capture only
+``test_mode``, so a hold that leaves out either signal lets a write through.
+The AHB transfers are aimed at the register map, command words name written
+entries and most descriptors name written VRF entries, so the core keeps
+starting table writes, read-backs and lookups. A write that reached a macro
+would change an entry that the run reads back later.
+
+In shift the clock gates are open, so the command registers load
+``ahb_hwdata`` every cycle and a write can wait for its acknowledge for ever.
+The bench changes ``ahb_hwdata`` only now and then, and pulses ``core_rst_n``
+low for 16 cycles at random times to free a stuck write. In capture the gates
+work as in ``func`` and writes run to their write edge, so core reset pulses
+are rarer there. ``fabric_rst_n`` is pulsed in every phase for its minimum of
+4 cycles. The AHB side stays idle from each reset pulse until 8 cycles after
+it. At equal clock rates a command sent just after a core reset can be
+dropped and sent again while the core still runs the first write, which the
+write data assertion in the RTL rejects.
+
+Each phase must show the write bubbles on ``in_ready`` given in the table and
+accept descriptors in at least a quarter of its cycles, or the run fails,
+because it would not have tested the hold. The run then leaves test mode in
+the order the specification gives for a tester. With ``scan_en`` already low,
+the inputs go idle, the clocks return to their functional periods, and both
+resets are applied at their minimum lengths with ``test_mode`` still 1.
+``test_mode`` falls once ``in_ready`` is high, and the bench checks every edge
+from the fall of ``core_rst_n`` on. An access left running by the random
+traffic is ended by the resets while the macros are still held. The run reads
+back every written entry from both copies, sends every pooled chain on both
+lanes and 500 cycles of random traffic, and writes and reads back each table
+once.
+
+The bench sees the macros only through the tables. A read enable, or a write
+enable without ``ce_in``, changes no entry and passes this run. That
+``ce_in`` and ``we_in`` stay at 0 while the macros are held is therefore left
+to the assertion in each bank of the RTL, like the write data register check
+below.
+
 Runs
 ----
 
@@ -103,6 +158,10 @@ both_resets    both resets at their minimum lengths and    entries of both copie
 readback_wait  lane 0 at full rate with a read-back of     read-back stays busy, writes to other tables    R8
                its copy, a fabric reset while one waits,   pass and free it, a new write is reported
                a read-back and a write of one table        done only once stored
+scan_hold      tables filled, then at 100 MHz shift on     every entry of both copies unchanged, lookups
+               scan_en alone, shift and capture with       as written before the test, writes work
+               every input random, both resets before      after it
+               test_mode falls
 =============  ==========================================  ==============================================  ========
 
 The bench does not check the assertion on the core's write data register

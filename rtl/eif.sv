@@ -87,12 +87,18 @@ module eif #(
 
   assign in_ready = ready & {LANES{rst_async_n}};
 
+  // The SRAMs stay idle in test mode
+  logic sram_hold;
+
+  assign sram_hold = scan_en | test_mode;
+
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     eif_lane #(.LANE(lane)) u_lane (
       .clk             (core_clk),
       .rst             (rst),
       .scan_en         (scan_en),
+      .sram_hold       (sram_hold),
       .in_valid        (in_valid[lane]),
       .ready           (ready[lane]),
       .in_desc         (in_desc[96*lane +: 96]),

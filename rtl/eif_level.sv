@@ -14,6 +14,7 @@ module eif_level import eif_pkg::*; #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
+  input  logic                  sram_hold,
 
   // Lookup from the address stage
   input  logic                  lookup_read,
@@ -90,9 +91,18 @@ module eif_level import eif_pkg::*; #(
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic                    ce;
+    logic                    we;
     logic [ADDRESS_BITS-1:0] address;
 
-    assign ce = write_enable[b] | (lookup_read & (lookup_bank == SELECT_BITS'(b))) | (readback_taken & (readback_bank == SELECT_BITS'(b)));
+    // Test mode holds the macros idle, so random shift data neither writes
+    // the tables nor toggles the arrays, and neither can the first edges
+    // after a shift, before the core reset clears the enables.
+    assign ce = ~sram_hold & (write_enable[b] | (lookup_read & (lookup_bank == SELECT_BITS'(b))) | (readback_taken & (readback_bank == SELECT_BITS'(b))));
+    assign we = ~sram_hold & write_enable[b];
+
+    always @(posedge clk) begin
+      assert (!(sram_hold && (ce || we)));
+    end
     assign address = write_enable[b] ? write_address : access_address;
 
     // The wd_in pins take the held write data register under a two-cycle path
@@ -100,7 +110,7 @@ module eif_level import eif_pkg::*; #(
       eif_sram_64x256 u_sram (
         .clk  (clk),
         .ce   (ce),
-        .we   (write_enable[b]),
+        .we   (we),
         .addr (address),
         .wdata(write_data),
         .rdata(bank_data[b])
@@ -109,7 +119,7 @@ module eif_level import eif_pkg::*; #(
       eif_sram_256x128 u_sram (
         .clk  (clk),
         .ce   (ce),
-        .we   (write_enable[b]),
+        .we   (we),
         .addr (address),
         .wdata(write_data),
         .rdata(bank_data[b])
@@ -118,7 +128,7 @@ module eif_level import eif_pkg::*; #(
       eif_sram_256x64 u_sram (
         .clk  (clk),
         .ce   (ce),
-        .we   (write_enable[b]),
+        .we   (we),
         .addr (address),
         .wdata(write_data),
         .rdata(bank_data[b])
