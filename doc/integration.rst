@@ -8,24 +8,96 @@ beyond ``doc/interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``.
+``make views`` writes the hand-off views into ``build/views/``, all from the
+routed database ``build/eif/6_final.odb``. ``make views_only`` writes them
+again from that database without running the flow first.
 
-============  ===========================  ==============================================
-View          File                         Source
-============  ===========================  ==============================================
-GDS           eif.gds                      routed database, streamed by KLayout
-LEF           eif.lef                      abstract of the routed database
-Liberty       eif_ss.lib, eif_ff.lib       timing model, one OpenROAD session per corner
-Netlist       eif.v                        final netlist, without fill and taps
-SPEF          eif_ss.spef, eif_ff.spef     OpenRCX extraction of the routed database
-SDC           eif_func.sdc, eif_shift.sdc  ``constraints/``, with the port budgets
-Pin order     pin_order.csv                written by the pin placement stage
-Clock report  clock_report.txt             insertion delay and skew at every clock pin
-============  ===========================  ==============================================
+============  ====================================  ===================================================
+View          Files                                 Contents
+============  ====================================  ===================================================
+GDS           eif.gds                               the routed block with the cells' layouts
+LEF           eif.lef                               abstract: outline, signal pins on M4 and M5, VDD
+                                                    and VSS on M8 and M9, blockages on M1 to M7
+Liberty       eif_ss.lib, eif_ff.lib                timing model in functional mode at SS and FF
+Netlist       eif.v                                 final netlist without fill, taps and decaps
+SPEF          eif_ss.spef, eif_ff.spef              OpenRCX extraction for SS and FF
+SDC           eif_func_ss.sdc, eif_func_ff.sdc,     stand-alone constraints, one file per mode and
+              eif_shift_ss.sdc, eif_shift_ff.sdc    corner
+Pin order     pin_order.csv                         edge, order, layer, centre and width of every
+                                                    signal pin
+Clock report  clock_report.txt                      clock arrival and slew at every flop and SRAM
+                                                    clock pin
+============  ====================================  ===================================================
 
-The timing models are written in a session with a single corner each, because
-with several corners loaded the fast view takes the slow clock-to-output and
-hides hold at the pipe level.
+The kit has one RC set, so both SPEF files hold the same extraction. Each is
+meant to be read with the Liberty of its own corner.
+
+Each timing model is written in a session with only its own corner loaded,
+because with both corners loaded the fast model takes the slow
+clock-to-output and hides hold at the pipe level. The models come from the
+functional constraints without a driving cell on the clock ports, since
+``write_timing_model`` would count that driver's delay into every arc. They
+carry no derate, so the pipe's own derates apply to them.
+
+The project's constraints hang the port budgets on the clock pin of a
+register near the mean clock arrival, through ``at_mean_arrival`` of the
+sign-off tools, which the pipe's tools do not have. The shipped SDC carries
+plain numbers instead. The propagated arrival at that register at the file's
+corner is added to every input delay and taken off every output delay, the
+early arrival for ``-min`` and the late one for ``-max``, and the file sets
+propagated clocks. Clocks, uncertainties, derates, case analysis and
+exceptions are those of ``constraints/``, comments included. The arrival is
+about a third shorter at FF than at SS, so no single file serves both
+corners. The files name their register and the arrivals in a comment, and
+they hold for this route only.
+
+``views/pin_order.csv`` is the committed pin order, a copy of the file that
+the pin stage writes. ``make views_pin_order`` copies a new build's file over
+it, so that a change of the pins shows as a change of this file.
+
+Checks
+~~~~~~
+
+``make views`` reads every view back in a fresh session of its consumer and
+fails when a view cannot be read or does not match. A file that is missing
+from the list above, or one that is not on it, fails the target too.
+
+============  ==================================  ======================================================
+View          Read back by                        Compared with
+============  ==================================  ======================================================
+GDS           KLayout                             one top cell ``eif`` with the outline of the die
+LEF           OpenROAD ``read_lef``               die size, every signal pin against the pin order,
+                                                  supply pins on M8 and M9 only, blockages on M1 to M7
+Liberty       OpenSTA ``read_liberty``            pins against the pin order, both clocks, VDD and VSS
+                                                  as supply pins, clock-to-output at FF at most 0.9 of
+                                                  that at SS at every output
+Netlist       OpenROAD ``read_verilog`` and       instance and port count of the routed block, and a
+              ``link_design`` with the kit        Liberty cell for every instance
+SPEF          OpenROAD ``read_spef`` onto the     parasitics on every driver that has a load
+              netlist
+SDC           OpenROAD, routed block and SPEF     worst setup and hold slack, and the slack at every
+                                                  port, within 1 ps of the project's constraints, for
+                                                  each mode and corner
+Pin order     OpenROAD, routed block              edge, order, layer, centre and width of every port
+============  ==================================  ======================================================
+
+The results and the slack comparison are summed up in
+``build/eif/reports/views.txt``, and each session's log is in
+``build/eif/logs/views_*.log``.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` writes ``clock_report.txt``. Its summary comes
+first: for ``core_clk`` and ``fabric_clk`` at SS, TT and FF, the number of
+sinks, the earliest and latest arrival, the skew and the range of the SRAM
+clock pins, then the worst register clock slew at TT and the verdict against
+the targets. The verdict fails when ``core_clk`` exceeds 350 ps of insertion
+delay or 80 ps of skew at SS or FF, or when a register's clock slew exceeds
+60 ps at TT. A table of every flop and SRAM clock pin with its arrival at the
+three corners and its slew follows. Arrivals are the latest rising edge from
+the clock port with the late derate and extracted parasitics. The figures of
+a release come from its run, recorded in ``runs/``.
 
 Clocks and resets
 -----------------
