@@ -12,6 +12,15 @@ synth = "$results/1_synth.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
+# Power and drop
+# The supplies are fed over the whole M9 pins, where the chip's grid holds
+# them, so the drop is the block's own share of the chip's 3% per rail. The
+# SRAMs have typical views and powers only, so power and drop are taken at
+# TT. SS and FF moved the drop by less than 0.1 points.
+[power]
+mode = "func"
+corner = "TT"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sram/fakeram_256x64.sv"]
