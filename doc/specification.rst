@@ -454,9 +454,11 @@ three lanes only when that trial meets the target.
 The outline is a rectangle of about 1.6:1, long side east-west, sized from 53%
 utilization of the core by cells, taps and macros. With two lanes the macros
 take 14,348 um2 (six 16.72 x 42 um, one 16.72 x 84 um and one 33.25 x 46.8 um
-a copy). The first estimate of 7,000 um2 of standard cells gives a core of
-about 40,300 um2, near 253 x 158 um. The outline is fixed at RTL freeze from
-the synthesized area.
+a copy). The first estimate of 7,000 um2 of standard cells gave a core of
+about 40,300 um2, near 253 x 158 um. At RTL freeze the outline was sized from
+the synthesized area (3,761 um2 of cells) and fixed: core 234.954 x
+146.610 um inside a margin of 2.16 um, die 239.274 x 150.930 um
+(36,114 um2).
 
 Each lane's copy is one macro row in data-flow order from west to east: VRF
 banks 0 to 3, VLAN banks 0 and 1, LAG, port. Lane 0's row sits on the south
@@ -470,15 +472,55 @@ input pins, merge and output registers at the east end beside the output
 pins, and the AHB slave and access engine at the north edge below the AHB
 pins.
 
-``core_clk`` enters at the southwest corner. A trunk of large LVT buffers on
-M6 and M7 at double spacing runs north along the west end and then
-east to the centroid of the sinks, and a balanced tree below it feeds the
-clock gates, the flops and the SRAM clock pins, which hang on the register
-tree. The targets are at most 350 ps of insertion delay and 80 ps of skew,
-SRAM pins counted, at the slow and at the fast corner, and at most 60 ps of
-clock slew at the registers at the typical corner. The plan's double width
-is not used, because the kit's rule M6.W.3 allows no M6 or M7 wire at an even
-multiple of the minimum width and the technology LEF's width table has none.
+``core_clk`` enters at the southwest corner. The targets are at most 350 ps
+of insertion delay and 80 ps of skew, SRAM pins counted, at the slow and at
+the fast corner, and at most 60 ps of clock slew at the registers at the
+typical corner. Registers on port paths must also lie within 50 ps of the
+mean arrival, since the port budgets count from it.
+
+The least insertion delay that the outline allows follows from the distance.
+The farthest sink lies about 380 um from the clock pin (Manhattan), and a
+repeated ``BUFx16f`` (SLVT) line takes about 0.42 ps/um at SS, measured as
+27 to 29 ps per 65 um step on the trunk of run R3. With one leaf driver of
+about 30 ps at the end, no tree can do better than about 190 ps. Branching
+costs the rest: each level drives four to ten loads spread over its region
+instead of one.
+
+The tree is built from that. Every register hangs below one leaf driver: a
+copy of its clock gate for each group of at most 24 of its registers within
+50 um, a leaf buffer for free-running registers, or a buffer beside an SRAM
+clock pin. Gated and free-running registers are therefore one leaf driver
+below the tree alike, and the SRAM pins, at 25 fF each, get their own
+drivers sized and timed with the rest. Three levels of buffers group the
+leaf drivers by location, and a trunk runs north along the west end and then
+east to the root. Delay buffers go only in front of early leaf drivers, up
+to the latest register. The budget at SS, against the latest register of
+run R3 on global-route parasitics (``runs/clock_tree.rst``):
+
+==========================================  ===========  ============  ===========
+Level                                       Cells        Budget (ps)   R3 (ps)
+==========================================  ===========  ============  ===========
+pin and trunk, 196 um in four steps         4 BUFx16f    120           115.4
+root, four branches across the core         BUFx16f      40            34.8
+level 3, four branches                      BUFx16f      50            51.3
+level 2, four branches                      BUFx16f      45            41.1
+level 1, up to ten leaf drivers in 100 um   BUFx12f      35            31.3
+leaf driver, up to 24 registers in 50 um    ICGx5        35            28.5
+delay buffers of an early branch            BUFx2 (LVT)  n/a           33.9
+latest register                                          325 + 15      338.1
+==========================================  ===========  ============  ===========
+
+The latest register of R3 sits on a branch that was early and took one delay
+buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at SS, so a
+balanced branch can end up to about 12 ps after the latest unbalanced one.
+The budget allows 15 ps for that over the levels' 325 ps, which leaves 10 ps
+under 350. Tree cells are SLVT, which took 57 ps off the same structure in
+LVT.
+
+The plan's double width for the trunk is not used, because the kit's rule
+M6.W.3 allows no M6 or M7 wire at an even multiple of the minimum width and
+the technology LEF's width table has none. The trunk keeps the minimum width
+at double spacing.
 
 The power grid follows the rails on M1 and M2, with straps on M5, M6 and M7,
 and the chip's M8 and M9 grid over the block carries the supply pins. The SRAM

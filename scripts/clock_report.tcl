@@ -1,6 +1,7 @@
 # Clock insertion delay, skew and register clock slew at every flop and SRAM clock pin
 #   ODB=build/eif/6_final.odb CLOCK_REPORT=FILE openroad -no_init -exit scripts/clock_report.tcl
 #   CLOCK_SPEF=FILE reads those parasitics instead of extracting them
+#   A database with global routes and no wires is estimated from its routes
 set platform $::env(PLATFORM_DIR)
 set libs $::env(LIB_COPY_DIR)
 set odb $::env(ODB)
@@ -79,6 +80,9 @@ if {$routed} {
     read_spef -corner $corner $spef
   }
   set parasitics "extracted ($spef)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
