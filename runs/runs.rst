@@ -28,6 +28,9 @@ D1     bb0b1d2      2        detailed route      n/a       n/a       n/a        
 B4     6337085      2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      coverage 100% / 99.5%, all pass
 C4     bb0b1d2 (1)  2        clock tree          +156.4    0         -38.6 (2)    n/a       n/a      887 clock buffers, skew 65.7 ps
 F1     bb0b1d2 (4)  2        sign-off            +164.6    0         -58.6        0         0        die 36,114 um2, cells 4,453 um2   signoff_f1.rst
+R2     2f45a07 (5)  2        clock tree trials   +158.5    0         -30.5 (2)    n/a       n/a      density 0.40, tree trials         clock_tree.rst
+R3-C   08a9365 (6)  2        clock tree          +145.1    0         +7.0 (2)     n/a       n/a      2,868 hold buffers, 4.75%         clock_tree.rst
+R3-G   08a9365 (6)  2        global route        +148.2    0         +5.1 (2)     0         n/a      409,820 um of wire                clock_tree.rst
 =====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -44,6 +47,13 @@ threads (``runs/signoff_f1.rst``).
 (4) F1 read the routed database of bb0b1d2 after its finish stage was rerun
 with the net renaming of af35900. Its slack is the command's, extracted, over
 both modes and all corners; DRC counts rules beyond a stock block's.
+
+(5) R2 ran the flow of ``2f45a07`` through placement and then the tree
+trials of ``runs/clock_tree.rst`` on that placement; the slack is the SLVT
+trial's.
+
+(6) R3 ran ``08a9365`` with the M5 grid change of ``0b4edeb``, which is in
+its power grid stage.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::
