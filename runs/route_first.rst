@@ -34,3 +34,25 @@ It then converged in nine passes to no violation, in about 80 minutes
 (``runs/signoff_f1.rst``). The next run should still hold the channel
 density down (soft blockages or a placement density cap in the channels),
 which should shorten the route, rather than change router settings.
+
+Run R3 (commit ``08a9365``, M5 grid of ``0b4edeb``) placed at a density of
+0.40 instead of 0.62, which moved the logic out of the pin channels and row
+mouths (``runs/place_lanes2_r3.png``). Global route had no overflow, with
+M2 at 28.1% and M3 at 25.6%. The first detailed-route pass took 6 minutes
+on 8 threads with fewer markers::
+
+    [INFO DRT-0199]   Number of violations = 6216.
+    Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+    Recheck             10   1421      0    920      0    232 ...
+    eolKeepOut           0   1074      0    221      0    214 ...
+    Short                0    480     20    148     12     75 ...
+
+The route then converged in seven passes (6,216, 742, 339, 2, 1, 1, 0) to no
+violation, in 18 minutes against D1's 80:
+
+=====  =================  ================  ==========  ======================
+Run    Placement density  First pass (min)  Markers     Route to 0 (min)
+=====  =================  ================  ==========  ======================
+D1     0.62               25                7,795       about 80, nine passes
+R3     0.40               6                 6,216       18, seven passes
+=====  =================  ================  ==========  ======================
