@@ -515,7 +515,9 @@ buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at SS, so a
 balanced branch can end up to about 12 ps after the latest unbalanced one.
 The budget allows 15 ps for that over the levels' 325 ps, which leaves 10 ps
 under 350. Tree cells are SLVT, which took 57 ps off the same structure in
-LVT.
+LVT. Extracted after detailed routing, R3's core_clk arrives at 260.1 to
+304.5 ps at SS with 44.4 ps of skew, and at 175.8 to 206.2 ps at FF with
+30.4 ps.
 
 The plan's double width for the trunk is not used, because the kit's rule
 M6.W.3 allows no M6 or M7 wire at an even multiple of the minimum width and

@@ -78,7 +78,11 @@ Database            core_clk SS (ps)  Skew SS    Skew FF    Slew TT (ps)
 ==================  ================  =========  =========  ===============
 7_cts, placement    306.7 to 341.0    34.3       26.6       42.2
 8_groute, routes    295.6 to 338.1    42.4       28.5       50.3
+6_final, extracted  260.1 to 304.5    44.4       30.4       44.7
 ==================  ================  =========  =========  ===============
+
+At FF the extracted range is 175.8 to 206.2 ps, and the 16 SRAM pins arrive
+at 268.6 to 302.1 ps at SS. The extracted figures are before any ECO.
 
 The latest register's clock path at SS on global-route parasitics, against
 the budget of the specification (Floorplan and clocking)::
