@@ -13,7 +13,8 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # Core reset in shift
-# In shift mode the tester drives core_rst_n like any input, with no hold
-# exception, so the flow times its hold and removal checks into the reset
-# synchronizer and repairs them.
+# In shift mode the tester drives core_rst_n like any input, released as
+# early as the mean clock arrival and with no hold exception, so the flow
+# times its removal checks into the reset synchronizer as shift mode does.
 unset_path_exceptions -hold -from [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]

@@ -410,6 +410,52 @@ report_tns >> $reports/7_cts_skew_pre_repair.txt
 report_worst_slack -max >> $reports/7_cts_skew_pre_repair.txt
 report_worst_slack -min >> $reports/7_cts_skew_pre_repair.txt
 
+# Reset removal
+# Hold repair leaves removal checks alone. core_rst_n reaches the reset
+# synchronizer's asynchronous pins straight from its input buffer, and in
+# shift mode the tester may release it at the mean clock arrival, which left
+# removal 24 ps short at SS in run R3. Delay buffers go in front of those pins
+# until removal keeps its margin at both corners.
+set reset_pins [get_pins u_reset_sync.*/RESETN]
+if {[llength $reset_pins] == 0} {
+  error "no reset synchronizer pins u_reset_sync.*/RESETN"
+}
+proc removal_slack {pins} {
+  set worst ""
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -to $pins -scenes $scene -group_path_count 10 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no removal check at [get_full_name $pins]"
+  }
+  return $worst
+}
+set reset_iterms [lmap pin $reset_pins {sta::sta_to_db_pin $pin}]
+set reset_delays 0
+while {[set slack [removal_slack $reset_pins]] < $::env(RESET_REMOVAL_MARGIN_PS)} {
+  if {$reset_delays >= 8} {
+    error [format "reset removal still %.1f ps after %d delay buffers" $slack $reset_delays]
+  }
+  set name reset_delay_[incr reset_delays]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect [[lindex $reset_iterms 0] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $reset_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[[[lindex $reset_iterms 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts [format "cts: reset removal %.1f ps after %d delay buffers" $slack $reset_delays]
+
 # Timing repair
 set area_before [rsz::design_area]
 repair_design

@@ -24,6 +24,9 @@ export CTS_UPPER_FANOUT ?= 4
 # Delay buffers that balance the branches, and the delay that one adds
 export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP_PS ?= 22
+# Removal margin at the reset synchronizer's asynchronous pins, for the change
+# from placement estimates to extraction
+export RESET_REMOVAL_MARGIN_PS ?= 30
 # Hold repair may add buffers up to this share of the instances in each
 # stage. The specification's bar is 10% of standard-cell area, which the hold
 # buffer share script checks; at a tenth of the instances the balanced tree's
@@ -48,7 +51,7 @@ BACKEND_COMMON := $(COMMON)
 BACKEND_SDC := constraints/eif_flow.sdc constraints/eif_func.sdc
 CTS_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @CTS_TRUNK_WEST_UM \
   @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM \
-  @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS \
+  @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
   @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT

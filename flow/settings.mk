@@ -47,10 +47,11 @@ export REPAIR_SLEW_MARGIN_PCT = 15
 export SCAN_CHAINS_CORE = 11
 export SCAN_CHAIN_FABRIC = 11
 export SETUP_SLACK_MARGIN_PS = 0
-# Hold repair after the tree keeps this margin for the change from placement
-# estimates to routed parasitics, and global route a smaller one
+# Hold repair keeps this margin after the tree and after global route. From
+# global route to extraction one SRAM address path of run R3 lost 6 ps and
+# missed hold by 1 ps at FF with a margin of 5.
 export HOLD_SLACK_MARGIN_PS = 10
-export GRT_HOLD_MARGIN_PS = 5
+export GRT_HOLD_MARGIN_PS = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -31,6 +31,8 @@ F1     bb0b1d2 (4)  2        sign-off            +164.6    0         -58.6      
 R2     2f45a07 (5)  2        clock tree trials   +158.5    0         -30.5 (2)    n/a       n/a      density 0.40, tree trials         clock_tree.rst
 R3-C   08a9365 (6)  2        clock tree          +145.1    0         +7.0 (2)     n/a       n/a      2,868 hold buffers, 4.75%         clock_tree.rst
 R3-G   08a9365 (6)  2        global route        +148.2    0         +5.1 (2)     0         n/a      409,820 um of wire                clock_tree.rst
+R3-D   08a9365 (6)  2        detailed route      n/a       n/a       n/a          0         0        18 minutes, seven passes          route_first.rst
+F2     08a9365 (6)  2        sign-off            +193.3    0         -23.6 (7)    0         0        91.5 mW, IR drop 0.79%            signoff_f2.rst
 =====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -54,6 +56,9 @@ trial's.
 
 (6) R3 ran ``08a9365`` with the M5 grid change of ``0b4edeb``, which is in
 its power grid stage.
+
+(7) Removal in shift mode at the reset synchronizer; functional hold was
+-1.0 ps at FF at one SRAM address pin.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::
