@@ -35,9 +35,10 @@ meant to be read with the Liberty of its own corner.
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow
 clock-to-output and hides hold at the pipe level. The models come from the
-functional constraints without a driving cell on the clock ports, since
-``write_timing_model`` would count that driver's delay into every arc. They
-carry no derate, so the pipe's own derates apply to them.
+functional constraints without driving cells on the inputs, since
+``write_timing_model`` would count a driver's delay into the arcs and the
+pipe counts its own. They carry no derate, so the pipe's own derates apply
+to them.
 
 The project's constraints hang the port budgets on the clock pin of a
 register near the mean clock arrival, through ``at_mean_arrival`` of the
@@ -99,15 +100,35 @@ three corners and its slew follows. Arrivals are the latest rising edge from
 the clock port with the late derate and extracted parasitics. The figures of
 a release come from its run, recorded in ``runs/``.
 
+Pins
+----
+
+============================================  =======  ===========================================
+Ports                                         Edge     Layer and placement
+============================================  =======  ===========================================
+``core_clk``, ``core_rst_n``                  west     M4, at the southwest corner
+``in_valid``, ``in_ready``, ``in_desc``       west     M4, lane 0 south of lane 1
+``out_valid``, ``out_desc``                   east     M4
+``ahb_*``, ``fabric_clk``, ``fabric_rst_n``,  north    M5, near the middle of the edge
+``irq``
+``scan_en``, ``test_mode``, ``scan_in``,      south    M5
+``scan_out``
+VDD, VSS                                      top      M8 and M9 straps over the whole block
+============================================  =======  ===========================================
+
+``views/pin_order.csv`` gives every pin's position and width.
+
 Clocks and resets
 -----------------
 
 ``core_clk`` must be connected at its pin at the southwest corner from the
 pipe's clock spine tap. The block's own tree balances every flop and SRAM
-clock pin behind that pin, and the clock report gives the insertion delay
-that the spine must allow for. ``fabric_clk`` enters on the north edge beside
-the AHB pins. The two clocks are asynchronous, and every crossing between them
-is inside the block.
+clock pin behind that pin. In run F3 the insertion delay was 259.6 to
+300.8 ps at SS and 175.6 to 205.2 ps at FF, with 41.1 ps and 29.6 ps of skew
+(``runs/clock_tree.rst``), and the spine must allow for it. ``fabric_clk``
+enters on the north edge beside the AHB pins (148.4 to 174.5 ps at SS). The
+two clocks are asynchronous, and every crossing between them is inside the
+block.
 
 ``core_rst_n`` may be asserted asynchronously and must stay low for at least
 16 ``core_clk`` cycles. ``fabric_rst_n`` must be released in step with
@@ -122,22 +143,41 @@ there: the next-hop block abuts the west edge (400 ps), the rewrite block
 sits across a channel on the east edge (500 ps), and the AHB fabric uses
 1.25 ns of the 2.5 ns fabric period on each side (1.0 ns for ``irq``). The
 delays count from the mean clock arrival at the block's registers, so the
-pipe's budgets must add the block's insertion delay from the clock report.
+pipe's budgets must add the block's insertion delay. The shipped SDC files
+carry that arrival as numbers for each corner.
 
 Power
 -----
 
-The block's supply pins are on the chip's M8 and M9 grid, drawn into the
-block. Signals use M1 to M7 only. The static drop inside the block is part of
-the chip's 3% budget per rail, so the chip-level drop must leave room for the
-block's own figure in the run records.
+The block's supply pins are the M8 and M9 straps of its grid, 1.6 um wide at
+a pitch of 21.6 um, which the chip's grid lands on. Signals of the block use
+M1 to M7 only, and the abstract blocks those layers over the whole block, so
+the chip may use M8 and M9 between the straps. In run F3 the block drew
+91.5 mW at TT in the functional workload, 69.6 mW of it in the SRAMs (an
+estimate from the typical-only SRAM views and the specification's macro
+powers), and its own static drop, fed from the M9 pins, was 0.79% on VDD
+(5.6 mV) and 0.70% on VSS. The chip's grid therefore has about 2.2% of the
+3% per rail left down to the M9 pins.
 
 Test
 ----
 
-Scan uses 12 chains: chains 0 to 10 hold ``core_clk`` flops and chain 11 holds
-``fabric_clk`` flops. Every link inverts (the scan flop has only an inverting
-output), and the chain lengths and polarities are in the scan report of the
-placement stage. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
-In ``test_mode`` the core reset synchronizer is bypassed, so ``core_rst_n``
-is then a tester-driven input.
+Scan uses 12 chains at up to 100 MHz: chains 0 to 9 hold 572 ``core_clk``
+flops each and chain 10 holds 565, and chain 11 holds the 583 ``fabric_clk``
+flops. ``scan_in[n]`` and ``scan_out[n]`` sit in pairs on the south edge.
+Every link inverts (the scan flop has only an inverting output), so chains
+10 and 11 invert end to end and the others do not. The reset synchronizer
+stages are not on any chain.
+
+``scan_en`` selects shift and opens every clock gate. ``test_mode`` bypasses
+the core reset synchronizer, so ``core_rst_n`` is then a tester-driven
+input, and holds every SRAM idle: while either is 1, no table is read or
+written, so the tables keep their contents through a test. To leave test
+mode, the tester lowers ``scan_en``, applies both resets for their minimum
+lengths, and then lowers ``test_mode``. Both must be 0 in functional mode.
+
+Open items
+----------
+
+The block is not signed off until a run from a clean checkout gives SIGNOFF
+PASS; the README states the state of the release and what stays open.
