@@ -18,3 +18,11 @@ set_false_path -setup -from [get_ports scan_en]
 # times its removal checks into the reset synchronizer as shift mode does.
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# SRAM pins
+# From global route to extraction, hold at the SRAM address pins of run R3
+# lost up to 10 ps and missed by 1.0 and 0.1 ps at FF. The flow times the
+# macros' setup and hold times 30% up instead of sign-off's 10%, which keeps
+# about 16 ps more at those pins alone.
+set_timing_derate -early 1.30 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.30 -cell_check [get_lib_cells */fakeram*]

@@ -1,7 +1,7 @@
 # Finish: supply connections, final checks, 6_final database, DEF and netlist, extracted timing
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $::env(RESULTS_DIR)/9_route.odb
+read_db $::env(RESULTS_DIR)/9_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)

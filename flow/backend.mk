@@ -39,6 +39,10 @@ export MIN_CLOCK_ROUTING_LAYER ?= M4
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 export GRT_REPAIR_HOLD ?= 1
 
+# ECO on the routed database, with sign-off's constraints and extracted
+# parasitics: hold repair keeps this margin
+export ECO_HOLD_MARGIN_PS ?= 3
+
 # Detailed route
 export DRT_END_ITERATION ?= 64
 export NUM_THREADS ?= 8
@@ -56,9 +60,12 @@ CTS_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @
 GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 ROUTE_SETTINGS := @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER @DRT_END_ITERATION @NUM_THREADS
+ECO_SETTINGS := @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
+  @GRT_LAYER_ADJUSTMENTS @DRT_END_ITERATION @NUM_THREADS @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS \
+  @ECO_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 FINISH_SETTINGS := @FLOW_SDC @FILL_CELLS
 
-.PHONY: cts groute route finish gds clock_report
+.PHONY: cts groute route eco finish gds clock_report
 
 cts: place
 	@$(STAGE) 7_cts $(RESULTS_DIR)/7_cts.odb $(RESULTS_DIR)/stamps/6_place flow/7_cts.tcl \
@@ -75,8 +82,15 @@ route: groute
 	  $(BACKEND_COMMON) $(ROUTE_SETTINGS) -- \
 	  $(OPENROAD) flow/9_droute.tcl
 
-finish: route
-	@$(STAGE) 10_finish $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/stamps/9_route flow/10_finish.tcl \
+# ECO on the routed database: extracted timing in both modes, repair and an
+# incremental route
+eco: route
+	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl \
+	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  $(OPENROAD) flow/11_eco.tcl
+
+finish: eco
+	@$(STAGE) 10_finish $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/stamps/9_eco flow/10_finish.tcl \
 	  $(BACKEND_SDC) $(BACKEND_COMMON) $(FINISH_SETTINGS) -- \
 	  $(OPENROAD) flow/10_finish.tcl
 

@@ -47,9 +47,9 @@ export REPAIR_SLEW_MARGIN_PCT = 15
 export SCAN_CHAINS_CORE = 11
 export SCAN_CHAIN_FABRIC = 11
 export SETUP_SLACK_MARGIN_PS = 0
-# Hold repair keeps this margin after the tree and after global route. From
-# global route to extraction one SRAM address path of run R3 lost 6 ps and
-# missed hold by 1 ps at FF with a margin of 5.
+# Hold repair keeps this margin after the tree and after global route. A
+# larger margin at global route makes its repair stall: at 15 ps it found
+# 3,215 endpoints and had not ended its first pass after 6 minutes.
 export HOLD_SLACK_MARGIN_PS = 10
 export GRT_HOLD_MARGIN_PS = 10
 
