@@ -115,14 +115,21 @@ dict for {scene figure} $before {
     set clean 0
   }
 }
-if {$clean} {
+# The repair's incremental detailed route has not converged on this block
+# (37 to 48 violations left on run R3), so it runs only with ECO_REPAIR = 1.
+# Otherwise the database passes unchanged and the report names what is left.
+if {$clean || !$::env(ECO_REPAIR)} {
   set summary [open_report 9_eco_summary.txt]
-  puts $summary "nothing to repair: setup, hold and removal met in every scene, no max slew violation"
+  if {$clean} {
+    puts $summary "nothing to repair: setup, hold and removal met in every scene, no max slew violation"
+  } else {
+    puts $summary "not repaired (ECO_REPAIR is 0): the misses below pass to the finish stage"
+  }
   dict for {scene figure} $before {
     puts $summary [format "%-12s setup %7.1f hold %7.1f ps" $scene [lindex $figure 0] [lindex $figure 2]]
   }
   close $summary
-  puts "eco: nothing to repair"
+  puts [expr {$clean ? "eco: nothing to repair" : "eco: misses left unrepaired, ECO_REPAIR is 0"}]
   write_db $::env(RESULTS_DIR)/9_eco.odb
   exit
 }

@@ -42,6 +42,9 @@ export GRT_REPAIR_HOLD ?= 1
 # ECO on the routed database, with sign-off's constraints and extracted
 # parasitics: hold repair keeps this margin
 export ECO_HOLD_MARGIN_PS ?= 3
+# The repair's incremental route has not converged yet, so by default the
+# stage times and reports only
+export ECO_REPAIR ?= 0
 
 # Detailed route
 export DRT_END_ITERATION ?= 64
@@ -62,7 +65,7 @@ GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAY
 ROUTE_SETTINGS := @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER @DRT_END_ITERATION @NUM_THREADS
 ECO_SETTINGS := @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @DRT_END_ITERATION @NUM_THREADS @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS \
-  @ECO_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT
+  @ECO_HOLD_MARGIN_PS @ECO_REPAIR @HOLD_BUFFER_MAX_PCT
 FINISH_SETTINGS := @FLOW_SDC @FILL_CELLS
 
 .PHONY: cts groute route eco finish gds clock_report

@@ -33,6 +33,8 @@ R3-C   08a9365 (6)  2        clock tree          +145.1    0         +7.0 (2)   
 R3-G   08a9365 (6)  2        global route        +148.2    0         +5.1 (2)     0         n/a      409,820 um of wire                clock_tree.rst
 R3-D   08a9365 (6)  2        detailed route      n/a       n/a       n/a          0         0        18 minutes, seven passes          route_first.rst
 F2     08a9365 (6)  2        sign-off            +193.3    0         -23.6 (7)    0         0        91.5 mW, IR drop 0.79%            signoff_f2.rst
+F3     a4e102a (8)  2        sign-off            +191.8    0         -0.1         0         0        SIGNOFF OPEN, 27 checks pass      signoff_f4.rst
+F4     7bdba93      2        sign-off            +174.4    0         -7.1         0         0        fabric slew 64.2 ps, 3 pins       signoff_f4.rst
 =====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -59,6 +61,10 @@ its power grid stage.
 
 (7) Removal in shift mode at the reset synchronizer; functional hold was
 -1.0 ps at FF at one SRAM address pin.
+
+(8) F3 ran the flow of ``a4e102a`` with the reset removal repair and the
+global-route hold margin of 10 ps that ``7bdba93`` commits, through detailed
+route and finish without an ECO.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::
