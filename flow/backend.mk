@@ -88,7 +88,7 @@ route: groute
 # ECO on the routed database: extracted timing in both modes, repair and an
 # incremental route
 eco: route
-	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl \
+	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl flow/eco_route.tcl \
 	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) flow/11_eco.tcl
 
