@@ -42,3 +42,20 @@ on the same fabric slew: core_clk 260.5 to 305.7 ps at SS (skew 45.1 ps) and
 179.2 to 210.9 ps at FF (31.7 ps), hold buffers 5.28% of standard-cell area,
 SLVT 2.42% of cells, scan shift through 12 chains, four-state reset on RTL
 and netlist.
+
+Views
+-----
+
+``make views_only RESULTS_DIR=build/r3f`` on the same database wrote every
+view and read each back in 11 minutes. It failed only on the clock report.
+The shipped SDC against the project's constraints, worst slack in ps::
+
+    mode           setup   shipped      hold   shipped    port  at
+    func   FF    315.840   315.840    -7.139    -7.139   0.001  in_desc[54]
+    func   SS    174.362   174.362    -5.323    -5.322   0.000  ahb_hsize[1]
+    shift  FF    829.915   829.915     5.531     5.531   0.001  ahb_hrdata[25]
+    shift  SS    669.715   669.715    27.237    27.237   0.001  ahb_hrdata[1]
+
+The SPEF now has parasitics on every driver with loads (no net named like an
+instance), and the FF model's clock-to-output is at most 0.66 of the SS
+model's.

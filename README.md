@@ -82,8 +82,11 @@ Closed:
 - Flow: stages rerun on a change of their own files or settings only; the
   outline is fixed and checked; detailed routing converges in 16 to 18
   minutes (`runs/route_first.rst`).
-- Hand-off views from `make views`, each read back by its consumer, tested
-  on the first full pass's database (not yet on F4's).
+- Hand-off views from `make views`, each read back by its consumer. On F4's
+  database (`make views_only`, 11 minutes) every view was written and read
+  back, and the shipped SDC gave the project constraints' worst setup and
+  hold within 0.001 ps in both modes at SS and FF; the target failed only on
+  the clock report's `fabric_clk` slew.
 
 Open:
 
