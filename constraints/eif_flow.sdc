@@ -26,3 +26,13 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 # about 16 ps more at those pins alone.
 set_timing_derate -early 1.30 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.30 -cell_check [get_lib_cells */fakeram*]
+
+# Scan inputs
+# Each scan input reaches its chain's first SI pin through an input buffer
+# and a wire, with no logic between. In run F4 the flow repaired scan_in[0]
+# to 10 ps of hold slack at the fast corner on global-route parasitics, and
+# extraction after detailed routing left -7.1 ps: the path lost 17 ps. The
+# flow times the scan inputs 20 ps earlier than the specification's budget,
+# so that hold repair leaves that much more on these paths alone.
+set_input_delay {*}$core -min -20 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}$fabric -min -20 [get_ports {scan_in[11]}]

@@ -55,6 +55,15 @@ proc split_sinks {sinks size diameter} {
     [split_sinks [lrange $sorted $half end] $size $diameter]]
 }
 
+# The middle of a group's bounding box, which keeps a leaf driver's farthest
+# sink within half the group's half-perimeter
+proc midpoint {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc centroid {group} {
   set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
@@ -62,8 +71,9 @@ proc centroid {group} {
 }
 
 # A driver of the given master beside a group of sinks, which leave their
-# net for the driver's output
-proc drive_group {master name group} {
+# net for the driver's output. Leaf drivers stand at the group's midpoint,
+# level buffers at its centroid.
+proc drive_group {master name group {place centroid}} {
   set block [ord::get_db_block]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block $name]
@@ -78,7 +88,7 @@ proc drive_group {master name group} {
     $iterm disconnect
     $iterm connect $net
   }
-  $driver setLocation {*}[centroid $group]
+  $driver setLocation {*}[$place $group]
   $driver setPlacementStatus PLACED
   return $driver
 }
@@ -116,11 +126,11 @@ foreach gate $gates {
   }
   $gate swapMaster $gate_master
   set groups [split_sinks $sinks $::env(CTS_LEAF_FANOUT) $leaf_diameter]
-  $gate setLocation {*}[centroid [lindex $groups 0]]
+  $gate setLocation {*}[midpoint [lindex $groups 0]]
   $gate setPlacementStatus PLACED
   set index 0
   foreach group [lrange $groups 1 end] {
-    set copy [drive_group $::env(CTS_GATE_CELL) "[$gate getName]_copy[incr index]" $group]
+    set copy [drive_group $::env(CTS_GATE_CELL) "[$gate getName]_copy[incr index]" $group midpoint]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -142,14 +152,14 @@ foreach port {core_clk fabric_clk} {
   foreach load [loads $net] {
     set inst [[lindex $load 0] getInst]
     if {[[$inst getMaster] isBlock]} {
-      set buffer [drive_group $::env(CTS_SRAM_BUFFER) clock_sram_[incr leaf_index] [list $load]]
+      set buffer [drive_group $::env(CTS_SRAM_BUFFER) clock_sram_[incr leaf_index] [list $load] midpoint]
       [$buffer findITerm A] connect $net
     } elseif {![string match ICG* [[$inst getMaster] getName]]} {
       lappend registers $load
     }
   }
   foreach group [split_sinks $registers $::env(CTS_LEAF_FANOUT) $leaf_diameter] {
-    set buffer [drive_group $::env(CTS_LEAF_BUFFER) clock_leaf_[incr leaf_index] $group]
+    set buffer [drive_group $::env(CTS_LEAF_BUFFER) clock_leaf_[incr leaf_index] $group midpoint]
     [$buffer findITerm A] connect $net
   }
 }
@@ -163,7 +173,7 @@ foreach port {core_clk fabric_clk} {
 set tree_insts {}
 dict for {port net} $tree_nets {
   set nodes [loads $net]
-  set diameter [expr {2 * $leaf_diameter}]
+  set diameter [expr {round($::env(CTS_LEVEL_DIAMETER_UM) * $dbu)}]
   set level 1
   set fanout $::env(CTS_LEVEL_FANOUT)
   set master $::env(CTS_LEVEL_BUFFER)
@@ -490,8 +500,33 @@ foreach inst [$block getInsts] {
     incr clock_buffers
   }
 }
+# Leaf reach: the farthest register or SRAM pin from its leaf driver
+set reach 0.0
+set reach_driver ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[regexp {^clock_(leaf|sram)_} [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+  } else {
+    continue
+  }
+  if {$output eq "NULL"} {
+    continue
+  }
+  lassign [iterm_center [$output getFirstOutput]] x0 y0
+  foreach sink [loads $output] {
+    set distance [expr {(abs([lindex $sink 1] - $x0) + abs([lindex $sink 2] - $y0)) / double($dbu)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set reach_driver [$inst getName]
+    }
+  }
+}
 set summary [open $reports/7_cts_summary.txt w]
 puts $summary [format "clock buffers %d, trunk buffers %d" $clock_buffers [llength $trunk_insts]]
+puts $summary [format "leaf reach %.1f um, from %s to its farthest sink" $reach $reach_driver]
 puts $summary [format "hold buffers %.1f um2 of %.1f um2 standard cells (%.2f%%)" \
   $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 close $summary

@@ -10,13 +10,18 @@ export CTS_TRUNK_STEP_UM ?= 65
 export CTS_TRUNK_WEST_UM ?= 4
 export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
 # Leaf drivers: clock gate copies and leaf buffers for at most this many
-# registers within this half-perimeter, and a buffer at each SRAM clock pin
+# registers within this half-perimeter, each at the middle of its group's
+# bounding box, and a buffer at each SRAM clock pin. A 50 um group driven
+# from its centroid reached a register 32 um away and gave it 64 ps of clock
+# slew at TT in run F4, against 49 ps for every other group.
 export CTS_GATE_CELL ?= ICGx5_ASAP7_75t_SL
 export CTS_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_SL
 export CTS_SRAM_BUFFER ?= BUFx4f_ASAP7_75t_SL
 export CTS_LEAF_FANOUT ?= 24
-export CTS_LEAF_DIAMETER_UM ?= 50
-# Levels between the root and the leaf drivers
+export CTS_LEAF_DIAMETER_UM ?= 44
+# Levels between the root and the leaf drivers; the first groups its inputs
+# within this half-perimeter, each level above within twice the one below
+export CTS_LEVEL_DIAMETER_UM ?= 100
 export CTS_LEVEL_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_LEVEL_FANOUT ?= 10
 export CTS_UPPER_BUFFER ?= BUFx16f_ASAP7_75t_SL
@@ -57,7 +62,7 @@ export FILL_CELLS ?= $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MAS
 BACKEND_COMMON := $(COMMON)
 BACKEND_SDC := constraints/eif_flow.sdc constraints/eif_func.sdc
 CTS_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @CTS_TRUNK_WEST_UM \
-  @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM \
+  @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM @CTS_LEVEL_DIAMETER_UM \
   @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
   @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
