@@ -199,6 +199,81 @@ dict for {port net} $tree_nets {
 }
 global_connect
 detailed_placement
+
+# Leaf reach
+# Legalization moved some leaf drivers 8 to 12 um from their group's middle,
+# and one 16-register group driven from 32 um away got 64 ps of clock slew at
+# TT in run F4. A leaf driver whose farthest sink lies beyond the reach limit
+# now hands half of its group to a copy of itself.
+proc leaf_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[regexp {^clock_leaf_} [$inst getName]]} {
+    return [$inst findITerm Y]
+  }
+  return ""
+}
+
+proc sink_reach {output} {
+  lassign [iterm_center $output] x0 y0
+  set reach 0
+  foreach sink [loads [$output getNet]] {
+    set reach [expr {max($reach, abs([lindex $sink 1] - $x0) + abs([lindex $sink 2] - $y0))}]
+  }
+  return $reach
+}
+
+set reach_limit [expr {$::env(CTS_LEAF_REACH_UM) * $dbu}]
+for {set round 1} {$round <= 4} {incr round} {
+  set splits 0
+  foreach inst [$block getInsts] {
+    set output [leaf_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks [loads [$output getNet]]
+    if {[llength $sinks] < 2 || [sink_reach $output] <= $reach_limit} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set group [lrange $sorted 0 [expr {$half - 1}]]
+    set other [lrange $sorted $half end]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set name "[$inst getName]_split[incr leaf_index]"
+    } else {
+      set name clock_leaf_[incr leaf_index]
+    }
+    incr splits
+    set copy [drive_group $master $name $other midpoint]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    $inst setLocation {*}[midpoint $group]
+  }
+  puts "cts: leaf reach round $round, $splits groups split"
+  if {!$splits} {
+    break
+  }
+  detailed_placement
+}
+
+# Delay buffers go in beside the leaf drivers below, and legalizing them
+# moved the drivers again, so the drivers stay where they are from here.
+foreach inst [$block getInsts] {
+  if {[leaf_output $inst] ne ""} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set core_net [dict get $tree_nets core_clk]
 set tree_root $core_net
 
