@@ -487,11 +487,21 @@ costs the rest: each level drives four to ten loads spread over its region
 instead of one.
 
 The tree is built from that. Every register hangs below one leaf driver: a
-copy of its clock gate for each group of at most 24 of its registers within
-50 um, a leaf buffer for free-running registers, or a buffer beside an SRAM
-clock pin. Gated and free-running registers are therefore one leaf driver
-below the tree alike, and the SRAM pins, at 25 fF each, get their own
-drivers sized and timed with the rest. Three levels of buffers group the
+copy of its clock gate for each group of at most 16 of its registers within
+36 um (half-perimeter), a leaf buffer for free-running registers, or a
+buffer beside an SRAM clock pin. Gated and free-running registers are
+therefore one leaf driver below the tree alike, and the SRAM pins, at 25 fF
+each, get their own drivers sized and timed with the rest.
+
+The clock slew at the registers depends mostly on the leaf nets, which the
+global router keeps on the signal layers, so they are routed on M2 and M3
+(46 and 36 ohm/um). In run F4 one group of 16 registers was driven from
+32 um away and reached 64 ps at TT, and in run F6 a group of 24 registers on
+62 um of M2 and M3 reached 63.9 ps. Each leaf driver is therefore placed at
+the middle of its group, groups hold at most 16 registers within 36 um, and
+a driver that legalization leaves more than 22 um from a sink hands half its
+group to a copy of itself. The drivers are then held in place while the
+delay buffers beside them are legalized. Three levels of buffers group the
 leaf drivers by location, and a trunk runs north along the west end and then
 east to the root. Delay buffers go only in front of early leaf drivers, up
 to the latest register. The budget at SS, against the latest register of
@@ -504,14 +514,15 @@ pin and trunk, 196 um in four steps         4 BUFx16f    120           115.4
 root, four branches across the core         BUFx16f      40            34.8
 level 3, four branches                      BUFx16f      50            51.3
 level 2, four branches                      BUFx16f      45            41.1
-level 1, up to ten leaf drivers in 100 um   BUFx12f      35            31.3
-leaf driver, up to 24 registers in 50 um    ICGx5        35            28.5
+level 1, up to 12 leaf drivers in 100 um    BUFx12f      35            31.3
+leaf driver, up to 16 registers in 36 um    ICGx5        35            28.5
 delay buffers of an early branch            BUFx2 (LVT)  n/a           33.9
 latest register                                          325 + 15      338.1
 ==========================================  ===========  ============  ===========
 
-The latest register of R3 sits on a branch that was early and took one delay
-buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at SS, so a
+R3 was built with up to ten leaf drivers a level-1 buffer and up to 24
+registers in 50 um a leaf, before the leaf changes above. The latest
+register of R3 sits on a branch that was early and took one delay buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at SS, so a
 balanced branch can end up to about 12 ps after the latest unbalanced one.
 The budget allows 15 ps for that over the levels' 325 ps, which leaves 10 ps
 under 350. Tree cells are SLVT, which took 57 ps off the same structure in

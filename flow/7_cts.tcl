@@ -616,4 +616,18 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_electrical.txt
 report_design_area
 
+# Net names
+# Tree nets are made with their driver's name. Read back from a SPEF, the
+# inner nodes of such a net are taken for pins of that instance (STA-1652),
+# which left 915 tree nets partly without parasitics in the ECO stage's
+# timing of run F6, so they are renamed here.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "cts: $renamed nets renamed apart from instances"
+
 write_db $::env(RESULTS_DIR)/7_cts.odb

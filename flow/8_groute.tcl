@@ -9,7 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
 
 # Layers
-# Clock nets stay off M2 and M3, which the cell pins and the data crowd.
+# The clock range keeps the tree's upper nets off M2 and M3, which the cell
+# pins and the data crowd. The router gives it only to clock nets without
+# register pins, so the leaf nets take the signal range.
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,7 +26,7 @@ global_route -congestion_report_file $reports/8_congestion.rpt -verbose
 # Repair on routed parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt

@@ -11,21 +11,22 @@ export CTS_TRUNK_WEST_UM ?= 4
 export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
 # Leaf drivers: clock gate copies and leaf buffers for at most this many
 # registers within this half-perimeter, each at the middle of its group's
-# bounding box, and a buffer at each SRAM clock pin. A 50 um group driven
-# from its centroid reached a register 32 um away and gave it 64 ps of clock
-# slew at TT in run F4, against 49 ps for every other group.
+# bounding box, and a buffer at each SRAM clock pin. The global router keeps
+# leaf nets on the signal layers, and they are routed on M2 and M3 (46 and
+# 36 ohm/um). A leaf of 24 registers on 62 um of such wire gave 63.9 ps of
+# clock slew at TT in run F6, so leaves are kept to 16 registers in 36 um.
 export CTS_GATE_CELL ?= ICGx5_ASAP7_75t_SL
 export CTS_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_SL
 export CTS_SRAM_BUFFER ?= BUFx4f_ASAP7_75t_SL
-export CTS_LEAF_FANOUT ?= 24
-export CTS_LEAF_DIAMETER_UM ?= 44
+export CTS_LEAF_FANOUT ?= 16
+export CTS_LEAF_DIAMETER_UM ?= 36
 # After legalization, a leaf driver with a sink farther than this splits
-export CTS_LEAF_REACH_UM ?= 26
+export CTS_LEAF_REACH_UM ?= 22
 # Levels between the root and the leaf drivers; the first groups its inputs
 # within this half-perimeter, each level above within twice the one below
 export CTS_LEVEL_DIAMETER_UM ?= 100
 export CTS_LEVEL_BUFFER ?= BUFx12f_ASAP7_75t_SL
-export CTS_LEVEL_FANOUT ?= 10
+export CTS_LEVEL_FANOUT ?= 12
 export CTS_UPPER_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export CTS_UPPER_FANOUT ?= 4
 # Delay buffers that balance the branches, and the delay that one adds
@@ -68,7 +69,7 @@ CTS_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @
   @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
   @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 GROUTE_SETTINGS := @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
-  @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT
+  @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT @REPAIR_SLEW_MARGIN_PCT
 ROUTE_SETTINGS := @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER @DRT_END_ITERATION @NUM_THREADS
 ECO_SETTINGS := @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @DRT_END_ITERATION @NUM_THREADS @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS \
