@@ -252,40 +252,68 @@ foreach net [$block getNets] {
     lappend rerouted $net
   }
 }
+
 puts [format "eco: %d cells new or changed, %d nets to route" [dict size $changed] [llength $rerouted]]
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # Detailed route
-# The router runs in a session of its own on the placed database. When it
-# stops with DRT-1231, a pin without an access point, on a net that the ECO
-# did not touch, that net's wire is destroyed too and the route starts again.
+# The router runs in a session of its own on the placed database. A pin
+# without an access point (DRT-1231) stops it, even 9 um from any new cell
+# where a kept M2 wire ends on a worker's edge over the pin (R3's
+# u_ahb_slave.rdata[18]/SE). That net's wire goes too and the route restarts.
+#
+# An incremental route ends at the 16th pass and is not retried with
+# violations left: from the 17th, R3's route ripped up whole tiles again and
+# after 25 minutes ended its 64th pass with 4 violations among untouched nets.
+# Every signal wire then goes, and all nets are routed from their guides as in
+# the route stage.
 set placed $::env(RESULTS_DIR)/9_eco_placed.odb
-set access $::env(RESULTS_DIR)/9_eco_access.txt
+set blockers $::env(RESULTS_DIR)/9_eco_blockers.txt
 set attempts 0
+set full_route 0
 while {1} {
   incr attempts
   write_db $placed
-  file delete $access
+  file delete $blockers
   set ::env(ECO_ROUTE_ODB) $placed
-  set ::env(ECO_ROUTE_ACCESS) $access
+  set ::env(ECO_ROUTE_NETS) $blockers
+  set ::env(ECO_ROUTE_ATTEMPT) $attempts
+  set ::env(ECO_ROUTE_END_ITERATION) $::env(DRT_END_ITERATION)
+  if {!$full_route} {
+    set ::env(ECO_ROUTE_END_ITERATION) [expr {min($::env(DRT_END_ITERATION), 16)}]
+  }
   if {![catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
         $::env(FLOW_DIR)/eco_route.tcl >@ stdout 2>@ stderr}]} {
     break
   }
-  if {![file exists $access] || $attempts >= 3} {
-    error "ECO route failed, see $reports/9_eco_droute.log"
+  if {$full_route} {
+    error "ECO route failed, see $reports/9_eco_droute_$attempts.log"
   }
-  set channel [open $access]
-  foreach pin [split [string trim [read $channel]] \n] {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco: DRT-1231 on $pin, rerouting [$net getName]"
-    destroy_wire $net
-    lappend rerouted $net
+  set destroyed 0
+  if {[file exists $blockers] && $attempts < 4} {
+    set channel [open $blockers]
+    foreach name [split [string trim [read $channel]] \n] {
+      set net [$block findNet $name]
+      if {[destroy_wire $net]} {
+        puts "eco: $name stopped the router, rerouting it"
+        lappend rerouted $net
+        incr destroyed
+      }
+    }
+    close $channel
   }
-  close $channel
+  if {!$destroyed} {
+    puts "eco: incremental route not converged in $attempts attempts, routing every net"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [destroy_wire $net]} {
+        lappend rerouted $net
+      }
+    }
+    set full_route 1
+  }
 }
-file delete $placed
-puts [format "eco: routed in %d s, %d attempts" [elapsed] $attempts]
+file delete $placed $blockers
+puts [format "eco: routed in %d s, %d attempts%s" [elapsed] $attempts [expr {$full_route ? ", the last one of every net" : ""}]]
 
 # Timing after the ECO
 # The new extraction replaces every net's parasitics in each scene.
@@ -340,6 +368,9 @@ puts $summary [format "hold buffers added: %d, %.2f um2, %.2f%% of %.1f um2 stan
 puts $summary "other cells added: $other_count"
 puts $summary [format "cells new or changed: %d, nets rerouted: %d" [dict size $changed] [llength $rerouted]]
 puts $summary "detailed route attempts: $attempts, violations: 0"
+if {$full_route} {
+  puts $summary "the incremental route did not converge: every net was routed again from its guides"
+}
 puts $summary [format "run time: %d s" [elapsed]]
 close $summary
 

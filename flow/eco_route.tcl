@@ -1,5 +1,6 @@
 # Detailed route of the ECO's placed database in a session of its own, for flow/11_eco.tcl
-#   ECO_ROUTE_ODB=placed database ECO_ROUTE_ACCESS=file for pins without access points
+#   ECO_ROUTE_ODB=placed database ECO_ROUTE_NETS=file for the nets that stop the router
+#   ECO_ROUTE_END_ITERATION=last pass ECO_ROUTE_ATTEMPT=number in the report names
 source $::env(FLOW_DIR)/platform.tcl
 
 read_db $::env(ECO_ROUTE_ODB)
@@ -22,13 +23,13 @@ foreach net [$block getNets] {
 puts "eco route: $kept nets keep their wires"
 
 # Route
-# A pin without an access point (DRT-1231) stops the router. Its name goes to
-# ECO_ROUTE_ACCESS for the calling stage, which reroutes that net too.
+# A pin without an access point (DRT-1231) stops the router. Its net goes to
+# ECO_ROUTE_NETS for the calling stage, which reroutes that net too.
 set_thread_count $::env(NUM_THREADS)
-set log $reports/9_eco_droute.log
+set log $reports/9_eco_droute_$::env(ECO_ROUTE_ATTEMPT).log
 set route [list detailed_route \
-  -output_drc $reports/9_eco_drc.rpt \
-  -droute_end_iter $::env(DRT_END_ITERATION) \
+  -output_drc $reports/9_eco_drc_$::env(ECO_ROUTE_ATTEMPT).rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 \
   -verbose 1]
 if {[catch {tee -file $log $route} message]} {
@@ -36,9 +37,9 @@ if {[catch {tee -file $log $route} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
   close $channel
   if {[llength $pins]} {
-    set channel [open $::env(ECO_ROUTE_ACCESS) w]
+    set channel [open $::env(ECO_ROUTE_NETS) w]
     foreach {match pin} $pins {
-      puts $channel $pin
+      puts $channel [[[$block findITerm $pin] getNet] getName]
     }
     close $channel
   }
@@ -55,6 +56,6 @@ puts $summary "violations $violations"
 close $summary
 if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/9_eco_failed.odb
-  error "ECO route left $violations violations, see $reports/9_eco_drc.rpt"
+  error "ECO route left $violations violations, see $reports/9_eco_drc_$::env(ECO_ROUTE_ATTEMPT).rpt"
 }
 write_db $::env(RESULTS_DIR)/9_eco.odb
