@@ -115,9 +115,9 @@ dict for {scene figure} $before {
     set clean 0
   }
 }
-# The repair's incremental detailed route has not converged on this block
-# (37 to 48 violations left on run R3), so it runs only with ECO_REPAIR = 1.
-# Otherwise the database passes unchanged and the report names what is left.
+# The repair and its detailed route take about half an hour on this block, so
+# they run only with ECO_REPAIR = 1. Otherwise the database passes unchanged
+# and the report names what is left.
 if {$clean || !$::env(ECO_REPAIR)} {
   set summary [open_report 9_eco_summary.txt]
   if {$clean} {
@@ -253,7 +253,92 @@ foreach net [$block getNets] {
   }
 }
 
-puts [format "eco: %d cells new or changed, %d nets to route" [dict size $changed] [llength $rerouted]]
+# Kept wires over new cells
+# The incremental router does not move a kept M1 or M2 wire, or a via down to
+# M2, that crosses a new cell and holds the track its pins need. On R3's route
+# the scan enable net4527 over hold8877/Y and a stage gate's clock net over
+# hold8894 kept a short each from the 3rd pass to the 16th. Such nets are
+# routed again from their guides.
+set bin_size [expr {2 * $dbu}]
+set margin [[[ord::get_db_tech] findLayer M2] getPitch]
+set bins {}
+dict for {name -} $changed {
+  set box [[$block findInst $name] getBBox]
+  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $cell x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin_size}]} {$i <= $x1 / $bin_size} {incr i} {
+    for {set j [expr {$y0 / $bin_size}]} {$j <= $y1 / $bin_size} {incr j} {
+      dict lappend bins $i,$j $cell
+    }
+  }
+}
+
+proc crosses_cell {x0 y0 x1 y1} {
+  if {$x0 > $x1} {
+    lassign [list $x1 $x0] x0 x1
+  }
+  if {$y0 > $y1} {
+    lassign [list $y1 $y0] y0 y1
+  }
+  for {set i [expr {$x0 / $::bin_size}]} {$i <= $x1 / $::bin_size} {incr i} {
+    for {set j [expr {$y0 / $::bin_size}]} {$j <= $y1 / $::bin_size} {incr j} {
+      if {![dict exists $::bins $i,$j]} {
+        continue
+      }
+      foreach cell [dict get $::bins $i,$j] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc low_wire_over_cells {net decoder} {
+  $decoder begin [$net getWire]
+  set layer ""
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $layer in {M1 M2} && [crosses_cell {*}$previous {*}$point]} {
+        return 1
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      if {$previous ne "" && $bottom in {M1 M2} && [crosses_cell {*}$previous {*}$previous]} {
+        return 1
+      }
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+    }
+  }
+  return 0
+}
+
+set decoder [odb::dbWireDecoder]
+set crossing 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [low_wire_over_cells $net $decoder]} {
+    destroy_wire $net
+    lappend rerouted $net
+    incr crossing
+  }
+}
+puts [format "eco: %d cells new or changed, %d nets to route, %d of them for wires over those cells" \
+  [dict size $changed] [llength $rerouted] $crossing]
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # Detailed route
