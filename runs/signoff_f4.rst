@@ -37,6 +37,42 @@ cells, stopped with DRT-1231 again, and was stopped after its first pass
 (169 violations). The stage's own timing also differs from the command's by up to
 10 ps on this endpoint (+5.2 ps at SS against -5.3 ps). Both stay open.
 
+Two things in the F3 tries did not belong to the route itself. The attempt
+after DRT-1231 ran in the session that the error had stopped, and its first
+pass began with the 41 violations of the stopped one. With every net's
+guides kept, the shorts came in pairs of nets on one M3 track every 3.99 um,
+the width of a router worker (seven gcells), which fits track assignment
+laying wires for nets that kept theirs. The committed stage routes in a
+session of its own and clears the guides of kept nets. On this route it went
+to 169, 19, 5 and 2 violations in its first four passes and ended the 64th
+with 4 after 25 minutes. The 2 that stayed from the 3rd pass to the 16th
+were M2 shorts on new buffers: the scan enable net4527 had an M2 stub and a
+VIA23 over hold8877/Y, and the clock net of lanes[1] stage_gate[11] an M2
+wire over hold8894. From the 17th pass on, the router ripped up whole tiles
+around them, and the violations moved to untouched nets 4 to 10 um away.
+
+With ``7f42a2b`` the stage also reroutes, from their old guides, the kept
+nets whose M1 or M2 wires or vias cross a new cell (60 nets, 5 of them gated
+clock leaves, beside the 73 changed ones). Its first attempt stopped with
+DRT-1231 on u_ahb_slave.rdata[18]/SE, 9 um from any new cell, where a kept
+M2 wire of net4515 ends on a worker's edge over the pin's M2 bar. The second
+routed clean in four passes (463, 21, 4, 0) and 15 minutes, without the
+full-route fallback. The stage took 29 minutes at 6 threads and added 29 hold
+buffers (2.11 um2, 0.05% of standard-cell area) and 9 slew buffers. Its own
+slack in ps, before and after::
+
+    scene        setup before  after   hold before  after
+    func  SS          155.7    155.9        5.2     10.8
+    func  FF          299.6    299.5       -5.1      3.2
+    shift SS          666.3    666.3        5.2     10.8
+    shift FF          829.1    829.1       -5.1      3.2
+
+A second run of the same stage gave the same route (354,707 um of wire,
+270,017 vias) and the same slack in 27.5 minutes. The worst hold at FF is
+then lanes[1].u_lane.r4_attributes[140] at 3.25 ps, the ECO's margin, and
+ingress_hash[13] has 10.8 ps at SS. Sign-off has not been run on this
+database, and its slack on that endpoint was 10.5 ps under the stage's in F4.
+
 The own checks on the same database pass but the clock report, which fails
 on the same fabric slew: core_clk 260.5 to 305.7 ps at SS (skew 45.1 ps) and
 179.2 to 210.9 ps at FF (31.7 ps), hold buffers 5.28% of standard-cell area,
