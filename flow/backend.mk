@@ -48,11 +48,12 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 export GRT_REPAIR_HOLD ?= 1
 
 # ECO on the routed database, with sign-off's constraints and extracted
-# parasitics: hold repair keeps this margin
-export ECO_HOLD_MARGIN_PS ?= 3
-# The repair's incremental route has not converged yet, so by default the
-# stage times and reports only
-export ECO_REPAIR ?= 0
+# parasitics: hold repair keeps this margin. From global route to extraction
+# the block lost up to 23 ps of hold (run F5), and the stage's own timing can
+# differ from sign-off's by a few ps.
+export ECO_HOLD_MARGIN_PS ?= 5
+# 0 only times and reports, and passes the routed database on unchanged
+export ECO_REPAIR ?= 1
 
 # Detailed route
 export DRT_END_ITERATION ?= 64
