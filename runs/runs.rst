@@ -35,6 +35,8 @@ R3-D   08a9365 (6)  2        detailed route      n/a       n/a       n/a        
 F2     08a9365 (6)  2        sign-off            +193.3    0         -23.6 (7)    0         0        91.5 mW, IR drop 0.79%            signoff_f2.rst
 F3     a4e102a (8)  2        sign-off            +191.8    0         -0.1         0         0        SIGNOFF OPEN, 27 checks pass      signoff_f4.rst
 F4     7bdba93      2        sign-off            +174.4    0         -7.1         0         0        fabric slew 64.2 ps, 3 pins       signoff_f4.rst
+F5     580554e (9)  2        sign-off            +161.2    0         -5.4         0         0        55 hold ends, clock slew 61.7 ps  signoff_f5_f6.rst
+F6     8372148 (9)  2        sign-off            +179.0    0         -1.7         0         0        3 hold ends, clock slew 63.9 ps   signoff_f5_f6.rst
 =====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -65,6 +67,9 @@ its power grid stage.
 (8) F3 ran the flow of ``a4e102a`` with the reset removal repair and the
 global-route hold margin of 10 ps that ``7bdba93`` commits, through detailed
 route and finish without an ECO.
+
+(9) F5 and F6 ran ``make signoff`` in a fresh clone with an empty build
+folder, every stage from synthesis on.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::
