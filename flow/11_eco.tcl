@@ -106,12 +106,13 @@ dict for {scene figure} $before {
 }
 
 # Nothing to repair
-# A database that meets setup, hold and removal in every scene and has no
-# slew violation passes unchanged, since each repair costs a detailed route.
+# A database that meets setup and removal in every scene, hold with the
+# repair's margin, and has no slew violation passes unchanged, since each
+# repair costs a detailed route.
 set clean [expr {![llength $slew_before]}]
 dict for {scene figure} $before {
   lassign $figure setup - hold - removal
-  if {$setup < 0 || $hold < 0 || ($removal ne "" && $removal < 0)} {
+  if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS) || ($removal ne "" && $removal < 0)} {
     set clean 0
   }
 }
@@ -121,7 +122,7 @@ dict for {scene figure} $before {
 if {$clean || !$::env(ECO_REPAIR)} {
   set summary [open_report 9_eco_summary.txt]
   if {$clean} {
-    puts $summary "nothing to repair: setup, hold and removal met in every scene, no max slew violation"
+    puts $summary "nothing to repair: setup, removal and hold with its margin met in every scene, no max slew violation"
   } else {
     puts $summary "not repaired (ECO_REPAIR is 0): the misses below pass to the finish stage"
   }
