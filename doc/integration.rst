@@ -123,10 +123,10 @@ Clocks and resets
 
 ``core_clk`` must be connected at its pin at the southwest corner from the
 pipe's clock spine tap. The block's own tree balances every flop and SRAM
-clock pin behind that pin. In run F4 the insertion delay was 260.5 to
-305.7 ps at SS and 179.2 to 210.9 ps at FF, with 45.1 ps and 31.7 ps of skew
-(``runs/signoff_f4.rst``), and the spine must allow for it. ``fabric_clk``
-enters on the north edge beside the AHB pins (164.4 to 198.2 ps at SS). The
+clock pin behind that pin. In run F8 the insertion delay was 268.3 to
+323.0 ps at SS and 185.8 to 224.1 ps at FF, with 54.6 ps and 38.3 ps of skew
+(``runs/clock_report.txt``), and the spine must allow for it. ``fabric_clk``
+enters on the north edge beside the AHB pins (143.6 to 176.6 ps at SS). The
 two clocks are asynchronous, and every crossing between them is inside the
 block.
 
@@ -152,11 +152,11 @@ Power
 The block's supply pins are the M8 and M9 straps of its grid, 1.6 um wide at
 a pitch of 21.6 um, which the chip's grid lands on. Signals of the block use
 M1 to M7 only, and the abstract blocks those layers over the whole block, so
-the chip may use M8 and M9 between the straps. In run F4 the block drew
-91.6 mW at TT in the functional workload, 69.6 mW of it in the SRAMs (an
+the chip may use M8 and M9 between the straps. In run F8 the block drew
+92.3 mW at TT in the functional workload, 69.6 mW of it in the SRAMs (an
 estimate from the typical-only SRAM views and the specification's macro
-powers), and its own static drop, fed from the M9 pins, was 0.80% on VDD
-(5.6 mV) and 0.70% on VSS. The chip's grid therefore has about 2.2% of the
+powers), and its own static drop, fed from the M9 pins, was 0.81% on VDD
+(5.7 mV) and 0.75% on VSS. The chip's grid therefore has about 2.2% of the
 3% per rail left down to the M9 pins.
 
 Test
@@ -179,7 +179,7 @@ lengths, and then lowers ``test_mode``. Both must be 0 in functional mode.
 Open items
 ----------
 
-The block is not signed off. Run F4 leaves one hold endpoint at
-``scan_in[0]`` (-7.1 ps at FF) and a ``fabric_clk`` register clock slew of
-64.2 ps at three pins open, and no release has been built from a clean
-checkout; the README keeps the current state.
+The block is signed off in run F8, whose views these are. Hold at FF keeps
+5.1 ps inside the block, the ECO stage's margin. Flat timing at the pipe can
+take a few ps of that, so the pipe should time the block flat with its SPEF
+before its own sign-off. The README keeps the current state.

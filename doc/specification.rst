@@ -458,7 +458,9 @@ a copy). The first estimate of 7,000 um2 of standard cells gave a core of
 about 40,300 um2, near 253 x 158 um. At RTL freeze the outline was sized from
 the synthesized area (3,761 um2 of cells) and fixed: core 234.954 x
 146.610 um inside a margin of 2.16 um, die 239.274 x 150.930 um
-(36,114 um2).
+(36,114 um2). The routed block of run F8 fills 55.3% of that core with
+4,502 um2 of cells, 188 um2 of taps and the macros, after the tree, hold
+buffers and repair added 20% to the synthesized cell area.
 
 Each lane's copy is one macro row in data-flow order from west to east: VRF
 banks 0 to 3, VLAN banks 0 and 1, LAG, port. Lane 0's row sits on the south
@@ -507,28 +509,39 @@ east to the root. Delay buffers go only in front of early leaf drivers, up
 to the latest register. The budget at SS, against the latest register of
 run R3 on global-route parasitics (``runs/clock_tree.rst``):
 
-==========================================  ===========  ============  ===========
-Level                                       Cells        Budget (ps)   R3 (ps)
-==========================================  ===========  ============  ===========
-pin and trunk, 196 um in four steps         4 BUFx16f    120           115.4
-root, four branches across the core         BUFx16f      40            34.8
-level 3, four branches                      BUFx16f      50            51.3
-level 2, four branches                      BUFx16f      45            41.1
-level 1, up to 12 leaf drivers in 100 um    BUFx12f      35            31.3
-leaf driver, up to 16 registers in 36 um    ICGx5        35            28.5
-delay buffers of an early branch            BUFx2 (LVT)  n/a           33.9
-latest register                                          325 + 15      338.1
-==========================================  ===========  ============  ===========
+==========================================  ===========  ============  ===========  ===========
+Level                                       Cells        Budget (ps)   R3 (ps)      F8 (ps)
+==========================================  ===========  ============  ===========  ===========
+pin and trunk, 196 um in four steps         4 BUFx16f    120           115.4        96.2
+root, four branches across the core         BUFx16f      40            34.8         29.6
+level 3, four branches                      BUFx16f      50            51.3         50.5
+level 2, four branches                      BUFx16f      45            41.1         39.8
+level 1, up to 12 leaf drivers in 100 um    BUFx12f      35            31.3         38.4
+leaf driver, up to 16 registers in 36 um    ICGx5        35            28.5         n/a
+SRAM clock buffer and pin                   BUFx4f       n/a           n/a          68.5
+delay buffers of an early branch            BUFx2 (LVT)  n/a           33.9         none
+latest sink                                              325 + 15      338.1        323.0
+==========================================  ===========  ============  ===========  ===========
 
 R3 was built with up to ten leaf drivers a level-1 buffer and up to 24
-registers in 50 um a leaf, before the leaf changes above. The latest
-register of R3 sits on a branch that was early and took one delay buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at SS, so a
-balanced branch can end up to about 12 ps after the latest unbalanced one.
+registers in 50 um a leaf, before the leaf changes above. The F8 column is
+the extracted clock path at SS with the late derate to the latest sink of
+run F8, the clock pin of VLAN bank 1 in lane 0. Its buffer drives the
+macro's 25 fF pin with 73 ps of slew and takes 68.5 ps, twice a register
+leaf's budget, which the trunk's 24 ps under budget absorbs. The latest
+register of F8 arrives at 311.6 ps (``lanes[0].u_lane.u_vlan.entry[61]``).
+
+The latest register of R3 sits on a branch that was early and took one
+delay buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at
+SS, so a balanced branch can end up to about 12 ps after the latest
+unbalanced one.
 The budget allows 15 ps for that over the levels' 325 ps, which leaves 10 ps
 under 350. Tree cells are SLVT, which took 57 ps off the same structure in
-LVT. Extracted after detailed routing, R3's core_clk arrives at 260.1 to
-304.5 ps at SS with 44.4 ps of skew, and at 175.8 to 206.2 ps at FF with
-30.4 ps.
+LVT. Extracted after detailed routing, F8's core_clk arrives at 268.3 to
+323.0 ps at SS with 54.6 ps of skew, and at 185.8 to 224.1 ps at FF with
+38.3 ps, SRAM pins counted. That leaves 27 ps of insertion delay and 25 ps
+of skew under the targets at SS. The register clock slew is at most 38.4 ps
+at TT (F8, ``runs/clock_report.txt``).
 
 The plan's double width for the trunk is not used, because the kit's rule
 M6.W.3 allows no M6 or M7 wire at an even multiple of the minimum width and
@@ -563,4 +576,7 @@ address, ``ce_in`` and ``we_in`` and by the ``wd_in`` exception on the data
 pins. Hold buffers must stay under 10% of standard-cell area, with about 2%
 expected at the macro inputs and 2% on shift paths. SLVT cells are at most 32%
 of cells. Static IR drop is at most 3% per rail, with 1.2 mW per 256x64 macro
-and 2.4 mW per 256x128 or 64x256 macro at full read rate.
+and 2.4 mW per 256x128 or 64x256 macro at full read rate. Run F8 measured
+hold buffers at 4.76% of standard-cell area, SLVT at 3.3% of cells, and a
+drop of 0.81% on VDD and 0.75% on VSS at 92.3 mW (TT, workload, SRAM powers
+estimated).

@@ -7,37 +7,39 @@ otherwise. Hold before the clock tree is at ideal clocks and is repaired by
 the tree stage. Records of the runs that decided something are beside this
 file.
 
-=====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
-Run    Commit       Lanes    Stage reached       WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC      Area                              Record
-=====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
-S1     10149d0      2 and 3  synthesis           n/a       n/a       n/a          n/a       n/a      20,588 / 29,799 cells             lane_count.rst
-P1     ef8a62b      2        placement           +144      0         -6.9 ideal   n/a       n/a      core 234.8 x 146.9 um, 54%
-P3     fa2c70f      3        placement           +7.4      0         -14.2 ideal  8 (GR)    n/a      core 286.3 x 179.0 um, 54%        member_select.rst
-P4     9307c9b      3        placement           +177.6    0         -12.8 ideal  n/a       n/a      core 286.3 x 179.0 um, 54%        member_select.rst
-C1     9307c9b      3        clock tree          +40 (2)   0         -92.6        n/a       n/a      1,680 clock buffers               cts_trial_lanes3.rst
-P2     1ffa06a      2        placement           +202.3    0         -14.6 ideal  n/a       n/a      core 234.8 x 146.9 um, 53.5%
-B3     1ffa06a      2        bench and mutants   n/a       n/a       n/a          n/a       n/a      throughput 100%, latency 11,
-                                                                                                     mutants 90% and 85%
-P5     bb0b1d2      2        placement           +166.5    0         -13.9 ideal  n/a       n/a      core 234.8 x 146.9 um, 53.5%
-C2     bb0b1d2      2        clock tree          +143.6    0         -45.7 (2)    n/a       n/a      1,165 clock buffers, hold         hold_repair.rst
-                                                                                                     buffers 4.96%
-C3     21436c4      2        clock tree          +143.6    0         -29.8 (2)    n/a       n/a      7,560 hold buffers, 11.5%         hold_repair.rst
-G1     bb0b1d2      2        global route        +154.3    0         -40.4 (2)    0         n/a      386,027 um of wire, hold -53.0
-                                                                                                     ps at FF
-D1     bb0b1d2      2        detailed route      n/a       n/a       n/a          0         0 (3)    see below                           route_first.rst
-B4     6337085      2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      coverage 100% / 99.5%, all pass
-C4     bb0b1d2 (1)  2        clock tree          +156.4    0         -38.6 (2)    n/a       n/a      887 clock buffers, skew 65.7 ps
-F1     bb0b1d2 (4)  2        sign-off            +164.6    0         -58.6        0         0        die 36,114 um2, cells 4,453 um2   signoff_f1.rst
-R2     2f45a07 (5)  2        clock tree trials   +158.5    0         -30.5 (2)    n/a       n/a      density 0.40, tree trials         clock_tree.rst
-R3-C   08a9365 (6)  2        clock tree          +145.1    0         +7.0 (2)     n/a       n/a      2,868 hold buffers, 4.75%         clock_tree.rst
-R3-G   08a9365 (6)  2        global route        +148.2    0         +5.1 (2)     0         n/a      409,820 um of wire                clock_tree.rst
-R3-D   08a9365 (6)  2        detailed route      n/a       n/a       n/a          0         0        18 minutes, seven passes          route_first.rst
-F2     08a9365 (6)  2        sign-off            +193.3    0         -23.6 (7)    0         0        91.5 mW, IR drop 0.79%            signoff_f2.rst
-F3     a4e102a (8)  2        sign-off            +191.8    0         -0.1         0         0        SIGNOFF OPEN, 27 checks pass      signoff_f4.rst
-F4     7bdba93      2        sign-off            +174.4    0         -7.1         0         0        fabric slew 64.2 ps, 3 pins       signoff_f4.rst
-F5     580554e (9)  2        sign-off            +161.2    0         -5.4         0         0        55 hold ends, clock slew 61.7 ps  signoff_f5_f6.rst
-F6     8372148 (9)  2        sign-off            +179.0    0         -1.7         0         0        3 hold ends, clock slew 63.9 ps   signoff_f5_f6.rst
-=====  ===========  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
+=====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
+Run    Commit        Lanes    Stage reached       WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC      Area                              Record
+=====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
+S1     10149d0       2 and 3  synthesis           n/a       n/a       n/a          n/a       n/a      20,588 / 29,799 cells             lane_count.rst
+P1     ef8a62b       2        placement           +144      0         -6.9 ideal   n/a       n/a      core 234.8 x 146.9 um, 54%
+P3     fa2c70f       3        placement           +7.4      0         -14.2 ideal  8 (GR)    n/a      core 286.3 x 179.0 um, 54%        member_select.rst
+P4     9307c9b       3        placement           +177.6    0         -12.8 ideal  n/a       n/a      core 286.3 x 179.0 um, 54%        member_select.rst
+C1     9307c9b       3        clock tree          +40 (2)   0         -92.6        n/a       n/a      1,680 clock buffers               cts_trial_lanes3.rst
+P2     1ffa06a       2        placement           +202.3    0         -14.6 ideal  n/a       n/a      core 234.8 x 146.9 um, 53.5%
+B3     1ffa06a       2        bench and mutants   n/a       n/a       n/a          n/a       n/a      throughput 100%, latency 11,
+                                                                                                      mutants 90% and 85%
+P5     bb0b1d2       2        placement           +166.5    0         -13.9 ideal  n/a       n/a      core 234.8 x 146.9 um, 53.5%
+C2     bb0b1d2       2        clock tree          +143.6    0         -45.7 (2)    n/a       n/a      1,165 clock buffers, hold         hold_repair.rst
+                                                                                                      buffers 4.96%
+C3     21436c4       2        clock tree          +143.6    0         -29.8 (2)    n/a       n/a      7,560 hold buffers, 11.5%         hold_repair.rst
+G1     bb0b1d2       2        global route        +154.3    0         -40.4 (2)    0         n/a      386,027 um of wire, hold -53.0
+                                                                                                      ps at FF
+D1     bb0b1d2       2        detailed route      n/a       n/a       n/a          0         0 (3)    see below                         route_first.rst
+B4     6337085       2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      coverage 100% / 99.5%, all pass
+C4     bb0b1d2 (1)   2        clock tree          +156.4    0         -38.6 (2)    n/a       n/a      887 clock buffers, skew 65.7 ps
+F1     bb0b1d2 (4)   2        sign-off            +164.6    0         -58.6        0         0        die 36,114 um2, cells 4,453 um2   signoff_f1.rst
+R2     2f45a07 (5)   2        clock tree trials   +158.5    0         -30.5 (2)    n/a       n/a      density 0.40, tree trials         clock_tree.rst
+R3-C   08a9365 (6)   2        clock tree          +145.1    0         +7.0 (2)     n/a       n/a      2,868 hold buffers, 4.75%         clock_tree.rst
+R3-G   08a9365 (6)   2        global route        +148.2    0         +5.1 (2)     0         n/a      409,820 um of wire                clock_tree.rst
+R3-D   08a9365 (6)   2        detailed route      n/a       n/a       n/a          0         0        18 minutes, seven passes          route_first.rst
+F2     08a9365 (6)   2        sign-off            +193.3    0         -23.6 (7)    0         0        91.5 mW, IR drop 0.79%            signoff_f2.rst
+F3     a4e102a (8)   2        sign-off            +191.8    0         -0.1         0         0        SIGNOFF OPEN, 27 checks pass      signoff_f4.rst
+F4     7bdba93       2        sign-off            +174.4    0         -7.1         0         0        fabric slew 64.2 ps, 3 pins       signoff_f4.rst
+F5     580554e (9)   2        sign-off            +161.2    0         -5.4         0         0        55 hold ends, clock slew 61.7 ps  signoff_f5_f6.rst
+F6     8372148 (9)   2        sign-off            +179.0    0         -1.7         0         0        3 hold ends, clock slew 63.9 ps   signoff_f5_f6.rst
+F7     e43b67a (10)  2        sign-off            +187.9    0         +0.8         0         0        clock slew 36.2 ps, ECO clean     signoff_f7_f8.rst
+F8     2c44f08 (10)  2        sign-off            +188.8    0         +5.1         0         0        ECO 3 hold buffers, 92.3 mW       signoff_f7_f8.rst
+=====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
 leaf clusters of at most 30 sinks within 60 um given in the environment
@@ -70,6 +72,11 @@ route and finish without an ECO.
 
 (9) F5 and F6 ran ``make signoff`` in a fresh clone with an empty build
 folder, every stage from synthesis on.
+
+(10) F7 built synthesis to detailed route in a fresh clone of ``5c462a6``
+with an empty build folder. Those stages stayed up to date at ``e43b67a``
+(F7) and ``2c44f08`` (F8, a copy of the folder), where the ECO stage and
+everything after it ran.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::

@@ -9,95 +9,91 @@ later. Software writes and reads the tables through a 32-bit AHB-Lite slave on
 a 400 MHz fabric clock. The block is one flat ASAP7 block at 1.0 GHz with 16
 SRAM macros, its core clock entering at the southwest corner.
 
-![Layout, two lanes](runs/final_lanes2_r3.png)
+![Layout, two lanes](runs/final_lanes2_f8.png)
 
-The picture is the routed design of run F4, commit `7bdba93` (blue: SRAM
+The picture is the routed design of run F8, commit `2c44f08` (blue: SRAM
 macros, green: cell density, orange: clock gates and clock buffers, red:
 pins).
 
 ## Status
 
-The design is **not signed off**. The latest whole sign-off run, F4, on the
-routed database of commit `7bdba93` (run R3's last route), gave SIGNOFF
-FAIL: 26 checks pass, and three items stay open in `signoff/pending`:
+The design is **signed off**: run F8, the routed database of commit
+`2c44f08`, gave SIGNOFF PASS with the release bars (`signoff run
+--release`), its figures are recorded in `runs/signoff.csv`, and every
+project check passes. `signoff/pending` is empty. F8 ran `make signoff` at
+8 threads; its stages through detailed route were built in a fresh clone
+with an empty build folder and stayed up to date at `2c44f08`, where the ECO
+stage and everything after it ran (`runs/signoff_f7_f8.rst`).
 
-- hold at one endpoint, `scan_in[0]` to the first flop of chain 0, -7.1 ps
-  at FF and -5.3 ps at SS in both modes;
-- register clock slew of `fabric_clk` at three pins, 64.2 ps at TT against
-  60 (`core_clk` has 48.7 ps);
-- the record, which only a passing run can write.
-
-The figures below are F4's (flow of commit `7bdba93`, built in one build
-folder stage by stage, not from a clean checkout) unless a row names another
-run. RTL freeze was declared at `ad18cee`; the one RTL change since, which
-holds the SRAMs idle in test mode, names its reason in its commit
-(`08a9365`). The outline is fixed: core 234.954 x 146.610 um, die 239.274 x
-150.930 um. No release has been made: the rebuild from a clean checkout with
-`make signoff` has not been run.
+The figures below are F8's. RTL freeze was declared at `ad18cee`; the one
+RTL change since, which holds the SRAMs idle in test mode, names its reason
+in its commit (`08a9365`). The outline is fixed: core 234.954 x 146.610 um,
+die 239.274 x 150.930 um.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Throughput per lane | 100% less one cycle per table write | 100% | F4 |
-| Latency | at most 13 cycles | 11 cycles | F4 |
-| Setup, both modes, SS, TT and FF, extracted | met | met, worst +174.4 ps | F4 |
-| Hold and removal, both modes, extracted | met | -7.1 ps at FF at one scan input path, all else met | F4 |
-| Core clock insertion delay | at most 350 ps, SS and FF | 260.5 to 305.7 ps at SS, 179.2 to 210.9 ps at FF | F4 |
-| Core clock skew, SRAM pins counted | at most 80 ps | 45.1 ps at SS, 31.7 ps at FF | F4 |
-| Clock slew at registers, TT | at most 60 ps | core_clk 48.7 ps; fabric_clk 64.2 ps at 3 pins | F4 |
-| Port registers from the mean arrival | at most 50 ps | 21.2 ps | F4 |
-| Slew, capacitance, fanout | Liberty limits | no violation | F4 |
-| Hold buffers | under 10% of standard-cell area | 5.28% | F4 |
-| SLVT cells | at most 32% | 2.42% | F4 |
-| Power, TT, workload | reported | 91.6 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | F4 |
-| Static IR drop | at most 3% per rail | 0.80% VDD (5.6 mV), 0.70% VSS | F4 |
-| Routing | no violation, no open or short | 0 router violations, routing check passes | F4 |
-| LVS | clean | passes | F4 |
-| DRC | no class beyond a stock block's | passes | F4 |
-| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | F4 |
-| Four-state reset, RTL and final netlist | no control output X | pass | F4 |
-| Outline | fixed at RTL freeze | die 36,114 um2, 55.1% utilization | F4 |
-| Cells | at most 42,000 | 20,752 synthesized, 27,059 placed | F4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | F4 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | F4 |
+| Throughput per lane | 100% less one cycle per table write | 100% | F8 |
+| Latency | at most 13 cycles | 11 cycles | F8 |
+| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | F8 |
+| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | F8 |
+| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | F8 |
+| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | F8 |
+| Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | F8 |
+| Port registers from the mean arrival | at most 50 ps | 17.7 ps | F8 |
+| Slew, capacitance, fanout | Liberty limits | no violation | F8 |
+| Hold buffers | under 10% of standard-cell area | 4.76% | F8 |
+| SLVT cells | at most 32% | 3.26% | F8 |
+| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | F8 |
+| Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | F8 |
+| Routing | no violation, no open or short | 0 router violations, routing check passes | F8 |
+| LVS | clean | passes | F8 |
+| DRC | no class beyond a stock block's | passes | F8 |
+| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | F8 |
+| Four-state reset, RTL and final netlist | no control output X | pass | F8 |
+| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | F8 |
+| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | F8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | F8 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | F8 |
 
-Clock figures are the clock report's (`scripts/clock_report.tcl`, extracted);
-the command gives 40.6 ps of skew. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and every miss stands in
-[signoff/pending](signoff/pending).
+Clock figures are the clock report's (`scripts/clock_report.tcl`,
+extracted, committed as `runs/clock_report.txt`); the command gives 37.9 ps
+of skew. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, design review, testbench and integration notes
-  (`doc/`), with the clock structure and its budget by level.
+  (`doc/`), with the clock structure and its budget by level against F8.
 - RTL, reference model and testbench: design, bench, coverage, mutants,
   gatesim, equiv, rtl, structure and crossings pass on the final netlist.
   The SRAMs stay idle in test mode, which bench run `scan_hold` checks.
 - Core clock: a structure built from the floorplan (clock gates copied to
-  the leaves, three levels of buffers, a trunk from the corner pin) meets
-  insertion delay, skew and slew at every corner (`runs/clock_tree.rst`).
-- Reset removal in shift mode, grid, power, IR drop, parasitics and
-  electrical checks (F3, F4).
+  the leaves of at most 16 registers, three levels of buffers, a trunk from
+  the corner pin) meets insertion delay, skew and slew at every corner
+  (`runs/clock_tree.rst`, `runs/signoff_f5_f6.rst`).
+- Hold in both modes at SS and FF, through global-route repair and the ECO
+  stage on the routed block (`flow/11_eco.tcl`), which repairs hold to a
+  5 ps margin on extracted parasitics and routes incrementally, falling back
+  to a full route if that stalls.
+- Reset removal, grid, power, IR drop, parasitics and electrical checks.
 - Flow: stages rerun on a change of their own files or settings only; the
-  outline is fixed and checked; detailed routing converges in 16 to 18
-  minutes (`runs/route_first.rst`).
-- Hand-off views from `make views`, each read back by its consumer. On F4's
-  database (`make views_only`, 11 minutes) every view was written and read
-  back, and the shipped SDC gave the project constraints' worst setup and
-  hold within 0.001 ps in both modes at SS and FF; the target failed only on
-  the clock report's `fabric_clk` slew.
+  outline is fixed and checked; detailed routing converges in about 20
+  minutes.
+- Hand-off views from `make views`, each read back by its consumer. On F8's
+  database every view was written and read back, and the shipped SDC gave
+  the project constraints' worst setup and hold within 0.002 ps in both
+  modes at SS and FF.
 
 Open:
 
-- The hold miss at `scan_in[0]` and the `fabric_clk` slew (F4, above).
-- The ECO stage (`flow/11_eco.tcl`) times the routed block on extracted
-  parasitics in both modes and repairs it, but its incremental detailed
-  route has not converged (37 to 48 violations left), so by default it only
-  reports and passes the database on (`runs/signoff_f4.rst`).
-- No passing run is recorded in `runs/signoff.csv`, no release rebuild from
-  a clean checkout has been run, and `signoff run --release` has not been
-  run.
+- Each ECO route so far stops once on `u_ahb_slave.rdata[18]/SE`
+  (DRT-1231) and routes clean after that net's wire is removed, about
+  8 minutes lost. The ECO stage's full-route fallback has not run on this
+  block.
+- Mutant survivors (reset terms of clock-gate enables, marker and
+  capture_pending reset values, one error-valid condition) have no
+  dedicated tests yet; the mutant bars pass.
 
 ## Tools
 
