@@ -61,6 +61,23 @@ project's constraints within 0.002 ps::
     shift  FF    830.795   830.795     5.218     5.218   0.002  core_rst_n
     shift  SS    668.027   668.027    34.281    34.282   0.001  out_valid[0]
 
+Record and release
+------------------
+
+With the pending list emptied, ``signoff run signoff/eif.toml --record``
+on F8's database passed every check and wrote ``runs/signoff.csv`` (16
+figures). With that file committed (``d66ee12``), ``signoff run
+signoff/eif.toml --release`` on the same database gave::
+
+    PASS  slack        45 of 45 items passed, 161 s
+    PASS  clocks       16 of 16 items passed, 458 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The N/A checks have nothing to judge here: the kit has no antenna rules,
+no view is listed for rebuilding, no macro is a hardened block, and no
+project fault or frozen design is configured.
+
 Weak points
 -----------
 
