@@ -144,7 +144,9 @@ Errors and interrupt
 The first descriptor delivered with ``out_parity_error`` sets ERROR_STATUS
 bit 0 and ERROR_CAPTURE within 8 fabric cycles. Writing 1 to ERROR_STATUS
 bit 0 clears both within 8 fabric cycles, and an error delivered before the
-clear has taken effect in the core may be lost. ``irq`` is a registered copy
+clear has taken effect in the core may be lost. A clear that has completed
+its AHB write still takes effect if ``fabric_rst_n`` falls in the next fabric
+cycle, and the first error after it is then captured. ``irq`` is a registered copy
 of ERROR_STATUS bit 0 AND IRQ_ENABLE bit 0.
 
 Resets and accesses

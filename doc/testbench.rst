@@ -138,7 +138,8 @@ chains         every ordered pair of chain shapes on       merge for every mask 
                edges, then full random traffic             the edge, every output bit seen at 0 and 1
 errors         parity errors in each word of each level,   zeroed attributes and flags, ERROR_STATUS,      R11
                every malformed kind, errors on both        ERROR_CAPTURE, ``irq`` with IRQ_ENABLE on and
-               lanes in one cycle, mixed traffic           off, first error kept, clear and recapture
+               lanes in one cycle, mixed traffic, a clear  off, first error kept, clear and recapture,
+               cut short by a fabric reset                 the error after that clear captured
 gaps           single descriptors 1 to 12 cycles apart,    one delivery per descriptor exactly 11 cycles   R1
                a lane idle 100 cycles then a burst         later, outputs held between deliveries
 access         writes and read-backs of every table and    both copies, RDATA words beyond the entry       R1, R7,
@@ -163,6 +164,32 @@ scan_hold      tables filled, then at 100 MHz shift on     every entry of both c
                every input random, both resets before      after it
                test_mode falls
 =============  ==========================================  ==============================================  ========
+
+Mutants that survive
+--------------------
+
+Five of sign-off's drawn mutants survive the bench, and we found none of
+them observable at the pins where the specification defines the outputs:
+
+- Inverting the reset term in the enables of stage gates 9 and 10 (all 19,
+  control 107) makes the R4 and M1 registers load every cycle outside reset
+  and not during it. Their readers sample them only in a descriptor's valid
+  cycle, so only power and ``out_desc`` during and after reset change, and
+  ``out_desc`` is undefined until the next delivery.
+- ``capture_pending`` of lane 0's VRF level stuck at 1 (all 31) reloads the
+  capture register every cycle. The extra load lands on the edge after the
+  one that is used.
+- Reset values of the port level's ``marker`` and ``capture_pending``
+  inverted (all 24, control 100) give one spurious load of a read register
+  right after reset, which the next read-back or lookup loads again before
+  it is used.
+
+A two-copy simulation, the RTL beside each mutant for 3 million core cycles
+a seed with random traffic, both resets and AHB accesses, showed no port
+difference outside ``out_desc`` during a core reset. It ran outside the
+repository. Its random tables made 99.7% of deliveries parity errors, which
+zero the attributes, so the calls on mutants 19 and 31 rest mostly on the
+reasoning above.
 
 The bench does not check the assertion on the core's write data register
 that the timing exception on ``wd_in`` relies on, because it cannot reach

@@ -52,7 +52,7 @@ die 239.274 x 150.930 um.
 | Four-state reset, RTL and final netlist | no control output X | pass | F8 |
 | Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | F8 |
 | Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | F8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | F8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | F8 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | F8 |
 
 Clock figures are the clock report's (`scripts/clock_report.tcl`,
@@ -91,9 +91,9 @@ Open:
   (DRT-1231) and routes clean after that net's wire is removed, about
   8 minutes lost. The ECO stage's full-route fallback has not run on this
   block.
-- Mutant survivors (reset terms of clock-gate enables, marker and
-  capture_pending reset values, one error-valid condition) have no
-  dedicated tests yet; the mutant bars pass.
+- Five drawn mutants survive the bench. We found none of them observable
+  at the pins where the specification defines the outputs
+  (`doc/testbench.rst`); the calls on two of them rest mostly on reasoning.
 
 ## Tools
 
