@@ -74,6 +74,12 @@ signoff/eif.toml --release`` on the same database gave::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After the errors run gained its check of a clear cut short by a fabric
+reset (``c64d94b``, testbench and documents only), ``signoff run
+signoff/eif.toml --release`` ran again on the same database and passed
+all 29 checks, bench, gatesim and mutants included (mutants 90% of 30 and
+90% of 20 in control).
+
 The N/A checks have nothing to judge here: the kit has no antenna rules,
 no view is listed for rebuilding, no macro is a hardened block, and no
 project fault or frozen design is configured.

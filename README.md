@@ -19,7 +19,7 @@ pins).
 
 The design is **signed off**: run F8, the routed database of commit
 `2c44f08`, gave SIGNOFF PASS with the release bars (`signoff run
---release` at `d66ee12`, 29 checks pass), its figures are recorded in
+--release`, 29 checks pass, last at `c64d94b`), its figures are recorded in
 `runs/signoff.csv`, and every project check passes. `signoff/pending` is empty. F8 ran `make signoff` at
 8 threads; its stages through detailed route were built in a fresh clone
 with an empty build folder and stayed up to date at `2c44f08`, where the ECO
