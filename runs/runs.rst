@@ -39,6 +39,7 @@ F5     580554e (9)   2        sign-off            +161.2    0         -5.4      
 F6     8372148 (9)   2        sign-off            +179.0    0         -1.7         0         0        3 hold ends, clock slew 63.9 ps   signoff_f5_f6.rst
 F7     e43b67a (10)  2        sign-off            +187.9    0         +0.8         0         0        clock slew 36.2 ps, ECO clean     signoff_f7_f8.rst
 F8     2c44f08 (10)  2        sign-off            +188.8    0         +5.1         0         0        ECO 3 hold buffers, 92.3 mW       signoff_f7_f8.rst
+F9     34173c1 (11)  2        sign-off            +188.8    0         +5.1         0         0        clean rebuild, equal to F8        signoff_f7_f8.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -77,6 +78,9 @@ folder, every stage from synthesis on.
 with an empty build folder. Those stages stayed up to date at ``e43b67a``
 (F7) and ``2c44f08`` (F8, a copy of the folder), where the ECO stage and
 everything after it ran.
+
+(11) F9 ran ``make signoff`` in a fresh clone of ``34173c1`` with an empty
+build folder, and its sign-off at ``c64d94b``.
 
 The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
 parasitics estimated from placement)::

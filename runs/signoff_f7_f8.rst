@@ -1,5 +1,5 @@
-Sign-off runs F7 and F8
-=======================
+Sign-off runs F7, F8 and F9
+===========================
 
 F7 is ``make signoff NUM_THREADS=8`` in a fresh clone of ``5c462a6`` with an
 empty build folder. After its detailed route the clone was brought to
@@ -83,6 +83,22 @@ all 29 checks, bench, gatesim and mutants included (mutants 90% of 30 and
 The N/A checks have nothing to judge here: the kit has no antenna rules,
 no view is listed for rebuilding, no macro is a hardened block, and no
 project fault or frozen design is configured.
+
+Clean rebuild
+-------------
+
+F9 is ``make signoff NUM_THREADS=8`` in a fresh clone of ``34173c1`` with an
+empty build folder, every stage from synthesis on. Its flow files equal
+those of ``2c44f08``, and the clone was brought to ``c64d94b`` (testbench,
+documents and the record) before its ``signoff run`` began. The global
+route, detailed route, ECO and final databases came out bit for bit equal
+to F7's and F8's (the same MD5 sums for ``8_groute.odb``, ``9_route.odb``,
+``9_eco.odb`` and ``6_final.odb``), and sign-off gave::
+
+    SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clock report and every project check passed again, with F8's figures,
+and ``make signoff`` ended with status 0.
 
 Weak points
 -----------

@@ -20,10 +20,12 @@ pins).
 The design is **signed off**: run F8, the routed database of commit
 `2c44f08`, gave SIGNOFF PASS with the release bars (`signoff run
 --release`, 29 checks pass, last at `c64d94b`), its figures are recorded in
-`runs/signoff.csv`, and every project check passes. `signoff/pending` is empty. F8 ran `make signoff` at
-8 threads; its stages through detailed route were built in a fresh clone
-with an empty build folder and stayed up to date at `2c44f08`, where the ECO
-stage and everything after it ran (`runs/signoff_f7_f8.rst`).
+`runs/signoff.csv`, and every project check passes. `signoff/pending` is
+empty. F8's stages through detailed route were built in a fresh clone with
+an empty build folder and stayed up to date at `2c44f08`, where the ECO
+stage and everything after it ran. Run F9, a whole `make signoff` at 8
+threads from a fresh clone with an empty build folder, rebuilt the same
+databases bit for bit and gave SIGNOFF PASS (`runs/signoff_f7_f8.rst`).
 
 The figures below are F8's. RTL freeze was declared at `ad18cee`; the one
 RTL change since, which holds the SRAMs idle in test mode, names its reason
