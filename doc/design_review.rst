@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work, by readers who had only the
-requirements and the plan, and again later from the requirements alone. Each
+requirements and the plan, and again later from the requirements alone. The
+core clock structure that signed off in release 1.0 replaced the plan's, so
+it was reviewed the same way, from the requirements and the specification's
+clocking and floorplan sections alone. Each
 row gives a case that failed against the plan, its severity, the fix now in
 ``doc/specification.rst``, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test=`` argument (``doc/testbench.rst``).
@@ -72,3 +75,62 @@ S3    serious    The single plain flop after the reset synchronizer    Two plain
                  drive the whole core reset tree; the IN valid bit     the asynchronously gated port, and the reset flushes     structure is checked by signoff crossings
                  had the same hazard from the in_ready port.           any descriptor taken meanwhile.                          (reset scheme)
 ====  =========  ====================================================  =======================================================  ===========================================
+
+Clock structure as built
+------------------------
+
+The reviewer worked each case from the kit's Liberty tables and wire values,
+and the severity is the reviewer's. Two serious cases rested on figures that
+the built block does not have (C2 on the specification's old slew estimate,
+C12 on a tighter port bar than the specification's), and the fix column says
+what F8 measures instead. The last column names the run or check that
+measures each case on the released database, run F8.
+
+====  =========  ====================================================  =======================================================  ===========================================
+Case  Severity   Failing case                                          Fix                                                      Covered by
+====  =========  ====================================================  =======================================================  ===========================================
+C1    serious    The latest sink is an SRAM clock pin, whose BUFx4f    Budget row of 70 ps for the SRAM buffer and pin, trunk   clock report (F8: 323.0 ps at SS at lane
+                 buffer had no budget row. With every level at its     row lowered to 100 ps from its steps (94 to 98 ps),      0's VLAN bank 1 pin, 27 ps under 350)
+                 budget the pin arrived at 358.5 ps, over 350.         both ends of the budget within 350. The stronger
+                                                                       BUFx12f is left for a release that rebuilds the tree.
+C2    serious    The SRAM pin was estimated at 73 ps of slew at SS     None needed. The 60 ps target is at TT, and the SDCs     clock report, which now prints the slew
+                 against the 60 ps target.                             set no clock-path slew limit. The specification's        at SS and FF too (F8: 38.4 ps at TT,
+                                                                       73 ps was an estimate and is replaced by the             55.3 ps at SS)
+                                                                       extracted figure.
+C3    minor      A 10% derate of the typical-only SRAM view is less    None needed. The SDCs derate the macros' setup and       signoff slack, whose note marks SRAM paths
+                 than the kit's SS to TT ratio (1.40), and an early    hold checks by 1.10 both early and late. At 1.40 the     as estimates
+                 derate of 0.9 would shrink the macros' hold check.    read cycle would take 605 of 1000 ps.
+C4    holds      A free-running valid bit feeds a gated data           None needed. Hold repair covers hops without wire.       signoff slack, hold at FF (F8: +5.1 ps)
+                 register under the same level-1 buffer, hold at FF:
+                 0.2 ps of margin with no wire.
+C5    holds      A leaf of 16 registers over 36 um driven from its     None needed.                                             clock report (F8: 38.4 ps at TT)
+                 22 um reach on M2, or unsplit from 36 um: 34.3 and
+                 43.5 ps of slew at TT.
+C6    minor      A full leaf (43 to 47 ps) under a full level-1 net    Leaf row 45 ps and level-1 row 40 ps, other rows         clock report against the budget table (F8
+                 (49 ps) took more than their 35 ps rows, which        rebalanced, latest register at 335 ps.                   level 1: 38.4 ps)
+                 summed to 363 ps.
+C7    holds      Scan shift with every gate open: same loads as        None needed.                                             signoff slack, shift hold at FF (F8:
+                 functional mode, and a Q to SI hop needs one BUFx2                                                             +5.1 ps)
+                 at FF.
+C8    minor      The specification gave the chip's clock spine no      Integration notes give the pin's load, the driver        doc/integration.rst, clock report
+                 figures at the core_clk pin.                          counted in the insertion delay and the arrival at the
+                                                                       port registers by corner.
+C9    minor      Balancing counts 22 ps a delay buffer, its TT         Stated in the budget. F8's latest paths hold no delay    clock report (F8 skew 54.6 ps at SS)
+                 delay, against 31 to 34 ps at SS, so two on one       buffer. The count goes with the tree stage's next
+                 branch overshoot by about 22 ps.                      change.
+C10   holds      A branch balanced at SS with LVT delay buffers        None needed.                                             clock report (F8 skew 38.3 ps at FF)
+                 under the SLVT tree drifts 1.2 ps a buffer at FF.
+C11   minor      Skew from late-derated arrivals, with the earliest    The specification says which figure is which.            clock report and signoff clocks (F8:
+                 sink early-derated and no common-path credit,                                                                  54.6 ps and 37.9 ps)
+                 reaches 80.3 ps.
+C12   serious    A port register 40 ps from the mean meets a 50 ps     None needed. F8's port registers lie within 17.7 ps      signoff clocks (F8: 17.7 ps)
+                 bar and fails a 30 ps one.                            of the mean, inside either bar.
+C13   holds      The trunk's four steps take 94 to 98 ps against       Row lowered to 100 ps (C1).                              clock report (F8 trunk 96.2 ps)
+                 120, and 190 ps is the least insertion delay.
+C14   minor      The specification gave no figures for fabric_clk's    The specification gives its insertion, skew and slew.    clock report (F8: 143.6 to 176.6 ps at SS)
+                 tree.
+====  =========  ====================================================  =======================================================  ===========================================
+
+No case needs a change to the RTL, the constraints or the flow, so the
+released database stands. C1's driver and C9's count are recorded for the
+next release that rebuilds the tree.

@@ -92,11 +92,11 @@ Clock report
 ``scripts/clock_report.tcl`` writes ``clock_report.txt``. Its summary comes
 first: for ``core_clk`` and ``fabric_clk`` at SS, TT and FF, the number of
 sinks, the earliest and latest arrival, the skew and the range of the SRAM
-clock pins, then the worst register clock slew at TT and the verdict against
-the targets. The verdict fails when ``core_clk`` exceeds 350 ps of insertion
+clock pins, then the worst register clock slew at TT, the worst at SS and FF
+for the record, and the verdict against the targets. The verdict fails when ``core_clk`` exceeds 350 ps of insertion
 delay or 80 ps of skew at SS or FF, or when a register's clock slew exceeds
-60 ps at TT. A table of every flop and SRAM clock pin with its arrival at the
-three corners and its slew follows. Arrivals are the latest rising edge from
+60 ps at TT. A table of every flop and SRAM clock pin with its arrival and its slew at
+the three corners follows. Arrivals are the latest rising edge from
 the clock port with the late derate and extracted parasitics. The figures of
 a release come from its run, recorded in ``runs/``.
 
@@ -125,7 +125,15 @@ Clocks and resets
 pipe's clock spine tap. The block's own tree balances every flop and SRAM
 clock pin behind that pin. In run F8 the insertion delay was 268.3 to
 323.0 ps at SS and 185.8 to 224.1 ps at FF, with 54.6 ps and 38.3 ps of skew
-(``runs/clock_report.txt``), and the spine must allow for it. ``fabric_clk``
+(``runs/clock_report.txt``), and the spine must allow for it. The pin's load
+is the first trunk buffer (a BUFx16f, 2.3 to 2.8 fF from SS to FF) and its
+wire, 2.5 to 3.5 fF in all as extracted in F8. The constraints drive every
+input, the clock ports too, from a BUFx4_ASAP7_75t_L, and the figures above
+count from the port through that driver, which added 4 to 6 ps at SS. A
+faster spine edge than that driver's (16 to 18 ps of slew at SS) only makes
+the block earlier. The port budgets count from the mean arrival at the
+registers, which the shipped SDC files give for each corner. Shift mode uses
+the same pin and tree at 100 MHz, with every clock gate open. ``fabric_clk``
 enters on the north edge beside the AHB pins (143.6 to 176.6 ps at SS). The
 two clocks are asynchronous, and every crossing between them is inside the
 block.

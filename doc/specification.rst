@@ -437,10 +437,50 @@ Clock gating
 Clock gates are integrated clock-gating cells behind ``eif_clock_gate``. Valid
 bits, ready flops, the access engine's control and every SRAM clock pin stay
 on the free-running clock, since ``ce_in`` already saves the macros' power.
-Only data registers are gated. Each group is enabled by the valid and read bit
-of the stage that feeds it, by an access slot for that stage, or by the core
-reset, so an idle lane's data clocks stop. The write data registers on both
-sides are gated by their load enables.
+Only data registers are gated. A gate latches its enable while the clock is
+low, so a group is clocked at a rising edge exactly when its enable was high
+in the cycle that the edge ends. The groups and their enables:
+
+=========================  ========================================  ==============================================
+Group                      Gated clock                               Clocked at the edge that ends a cycle in which
+=========================  ========================================  ==============================================
+lane stage *s* (0 to 11)   ``lanes[L].u_lane.stage_clk[s]``          a descriptor moves into stage *s* (for stage 0,
+                                                                     one is accepted), or the core reset is asserted
+level write address        ``lanes[L].u_lane.u_LEVEL.write_clk``     a write to that table loads its address
+                                                                     registers (edge T+k-1), or the core reset is
+                                                                     asserted
+level capture              ``lanes[L].u_lane.u_LEVEL.capture_clk``   that level's macros were read by a lookup or a
+                                                                     read-back slot in the cycle before, or the core
+                                                                     reset is asserted
+write copy                 ``u_access.write_copy_clk``               the core sees a write request rise (edge T)
+read copy                  ``u_access.read_copy_clk``                the core sees a read request rise
+read register              ``u_access.read_data_clk``                a read-back's entry leaves its capture register
+write data word *i*        ``u_ahb_slave.wdata_words[i].word_clk``   an OKAY write to WDATA\ *i* completes
+write and read command     ``u_ahb_slave.write_command_clk``,        an OKAY write to WCOMMAND or RCOMMAND completes
+                           ``u_ahb_slave.read_command_clk``
+read data words            ``u_ahb_slave.rdata_clk``                 the fabric side completes a read-back
+=========================  ========================================  ==============================================
+
+LEVEL is ``vrf``, ``vlan``, ``lag`` or ``port``, and L is the lane. "The core
+reset is asserted" means the core domain's synchronous reset, the second plain
+flop after the synchronizer (``lanes[L].u_lane.rst``).
+
+In normal operation this gives exact edge counts. A descriptor clocks each of
+its lane's twelve stage groups once, at edges E0 to E11, and the capture group
+of every level that its chain reads once (VRF at E2, VLAN at E4, LAG at E6,
+port at E9). A read-back clocks the capture group of its level in the copy it
+reads, then the read register, then the fabric's read data words, once each.
+A table write clocks the write copy once, the write address group of its table
+once in every lane, and no other lane group. Twelve edges after its last
+descriptor an idle lane's data clocks have stopped, and they stay stopped
+until the next descriptor, access or reset.
+
+While the core reset is asserted every lane group is clocked at each edge, so
+the data registers take the flushed pipeline's values instead of holding old
+ones, and the access engine's groups are not clocked. No group is clocked at
+the edges after the reset is released until a descriptor or an access starts,
+because the valid bits, read bits and request detectors leave reset inactive.
+With ``scan_en`` high every gate is open, which scan shift needs.
 
 Floorplan and clocking
 ----------------------
@@ -506,42 +546,60 @@ group to a copy of itself. The drivers are then held in place while the
 delay buffers beside them are legalized. Three levels of buffers group the
 leaf drivers by location, and a trunk runs north along the west end and then
 east to the root. Delay buffers go only in front of early leaf drivers, up
-to the latest register. The budget at SS, against the latest register of
-run R3 on global-route parasitics (``runs/clock_tree.rst``):
+to the latest register.
+
+The budget at SS has two ends, the latest register and the latest SRAM clock
+pin, since the SRAM pins hang one buffer below level 1 like the leaf drivers.
+Each row is a stage's delay with the late derate, counted from its input to
+the next stage's input, wire included:
 
 ==========================================  ===========  ============  ===========  ===========
 Level                                       Cells        Budget (ps)   R3 (ps)      F8 (ps)
 ==========================================  ===========  ============  ===========  ===========
-pin and trunk, 196 um in four steps         4 BUFx16f    120           115.4        96.2
-root, four branches across the core         BUFx16f      40            34.8         29.6
-level 3, four branches                      BUFx16f      50            51.3         50.5
+pin and trunk, 196 um in four steps         4 BUFx16f    100           115.4        96.2
+root, four branches across the core         BUFx16f      35            34.8         29.6
+level 3, four branches                      BUFx16f      55            51.3         50.5
 level 2, four branches                      BUFx16f      45            41.1         39.8
-level 1, up to 12 leaf drivers in 100 um    BUFx12f      35            31.3         38.4
-leaf driver, up to 16 registers in 36 um    ICGx5        35            28.5         n/a
-SRAM clock buffer and pin                   BUFx4f       n/a           n/a          68.5
-delay buffers of an early branch            BUFx2 (LVT)  n/a           33.9         none
-latest sink                                              325 + 15      338.1        323.0
+level 1, up to 12 leaf drivers in 100 um    BUFx12f      40            31.3         38.4
+leaf driver, up to 16 registers in 36 um    ICGx5        45            28.5         n/a
+SRAM clock buffer and its 25 fF pin         BUFx4f       70            n/a          68.5
+delay buffers of an early branch            BUFx2 (LVT)  15            33.9         none
+latest register                                          335           338.1        311.6
+latest SRAM clock pin                                    345           n/a          323.0
 ==========================================  ===========  ============  ===========  ===========
 
-R3 was built with up to ten leaf drivers a level-1 buffer and up to 24
-registers in 50 um a leaf, before the leaf changes above. The F8 column is
-the extracted clock path at SS with the late derate to the latest sink of
-run F8, the clock pin of VLAN bank 1 in lane 0. Its buffer drives the
-macro's 25 fF pin with 73 ps of slew and takes 68.5 ps, twice a register
-leaf's budget, which the trunk's 24 ps under budget absorbs. The latest
-register of F8 arrives at 311.6 ps (``lanes[0].u_lane.u_vlan.entry[61]``).
+R3 (``runs/clock_tree.rst``, global-route parasitics) was built with up to
+ten leaf drivers a level-1 buffer and up to 24 registers in 50 um a leaf,
+before the leaf changes above. The F8 column is the extracted clock path at
+SS with the late derate to F8's latest sink, the clock pin of VLAN bank 1 in
+lane 0, whose buffer takes 68.5 ps. About 50 ps of that is the BUFx4f driving
+the macro's 25 fF pin and the rest is the wire in front of it. F8's latest
+register arrives at 311.6 ps (``lanes[0].u_lane.u_vlan.entry[61]``).
 
-The latest register of R3 sits on a branch that was early and took one
-delay buffer. Balancing counts 22 ps a delay buffer, which takes 34 ps at
-SS, so a balanced branch can end up to about 12 ps after the latest
-unbalanced one.
-The budget allows 15 ps for that over the levels' 325 ps, which leaves 10 ps
-under 350. Tree cells are SLVT, which took 57 ps off the same structure in
-LVT. Extracted after detailed routing, F8's core_clk arrives at 268.3 to
+The trunk row follows its steps, 24 to 25 ps each at SS, so it was lowered
+from 120 to 100 ps when the SRAM row was added. The leaf and level-1 rows
+are what a full leaf of 16 registers and a full level-1 net of twelve
+drivers over 100 um take, 43 to 47 ps and about 49 ps at SS, rather than
+the lighter groups of R3. A BUFx12f at each SRAM pin would take about 20 ps
+less than the BUFx4f, and is the first change to make if a later tree needs
+the room. Balancing counts 22 ps a delay buffer, its delay at TT, while one
+takes 31 to 34 ps at SS, so a branch with one delay buffer can end up to
+about 12 ps after the latest unbalanced one. The row of 15 ps covers one
+such buffer. Two on one branch would overshoot by about 22 ps, and F8 has
+none on its latest paths. Tree cells are SLVT, which took 57 ps off the same
+structure in LVT.
+
+Extracted after detailed routing, F8's core_clk arrives at 268.3 to
 323.0 ps at SS with 54.6 ps of skew, and at 185.8 to 224.1 ps at FF with
-38.3 ps, SRAM pins counted. That leaves 27 ps of insertion delay and 25 ps
-of skew under the targets at SS. The register clock slew is at most 38.4 ps
-at TT (F8, ``runs/clock_report.txt``).
+38.3 ps, SRAM pins counted. These are the late-derated arrivals at every
+sink, so the skew carries the late derate at both ends, and sign-off's own
+skew figure, which removes the common path's pessimism, is 37.9 ps. That
+leaves 27 ps of insertion delay and 25 ps of skew under the targets at SS.
+The clock slew is at most 38.4 ps at TT, at the SRAM pin above, and 55.3 ps
+at SS and 29.4 ps at FF at the same pin, where no target applies
+(``runs/clock_report.txt``). fabric_clk reaches its 587 registers at 143.6
+to 176.6 ps at SS and 91.3 to 114.9 ps at FF, with 33.0 and 23.6 ps of skew
+and at most 36.2 ps of slew at TT.
 
 The plan's double width for the trunk is not used, because the kit's rule
 M6.W.3 allows no M6 or M7 wire at an even multiple of the minimum width and
