@@ -165,31 +165,95 @@ scan_hold      tables filled, then at 100 MHz shift on     every entry of both c
                test_mode falls
 =============  ==========================================  ==============================================  ========
 
+Release 1.1
+~~~~~~~~~~~
+
+The MTU tag ECO patches the model and the bench along with the RTL
+(``eco/mtu_tags/``), and its sign-off runs the patched bench, which has a
+twelfth run. The other eleven runs are unchanged. The workload's random
+lengths and tags reach the new rule through the model, so the 1.0 RTL fails
+the patched workload as well as the new run.
+
+=============  ==========================================  ==============================================  ========
+Run            Drives                                      Checks                                          Review
+=============  ==========================================  ==============================================  ========
+mtu_tags       60 chains: the MTU from VRF, VLAN and       ``out_mtu_exceeded`` against the model for
+               port, each tag from VLAN and port, the      every delivery, a count of each lane, tag
+               four tag combinations, lengths MTU-9 to     combination and length from MTU-9 to MTU+1
+               MTU+1 on both lanes, lengths up to 16,383   that fails the run if one is missing, the
+               at MTU 16,383 and 16,380, and chains in     flag clear on every chain in error
+               error at each level
+=============  ==========================================  ==============================================  ========
+
+A tag that is not pushed has TPID select 0 with its other bits set, or VID 0
+with PCP set, and each level that loses the merge holds an MTU 1 to 8 away
+and the opposite tags, so that a wrong winner shows. The generator of the
+other runs still aims lengths at the MTU itself, not at the MTU less the
+tags, so only ``mtu_tags`` sits on the new edge in every case.
+
+Clock gating
+------------
+
+Sign-off's bench sees the block only at its pins, where a clock gate that
+opens too often changes nothing but power. The clock gating behaviour of the
+specification (its section on clock gating) is therefore checked by a bench
+of its own, ``tests/gating/eif_gating_tb.sv``, which drives the pins like the
+main bench and counts the rising edges of all 54 gated clocks by
+hierarchical reference. Each check opens a window, sets the expected count
+of every group from what it drove at the pins, and compares all of them:
+
+=====  ======================================================  ==================================================
+Check  Drives                                                  Expects
+=====  ======================================================  ==================================================
+a      100 idle cycles from the first edge after power-on      no edge on any group
+       reset and after a core reset
+b      24 descriptors on one lane, the other idle, in all      24 edges on each stage group of that lane, one on
+       four chain shapes                                       each capture group per read of its level, none
+                                                               elsewhere
+c      a core reset of its minimum length, lanes idle          one edge on every lane group for each edge at
+                                                               which the reset was asserted, none on the access
+                                                               and AHB groups
+d      one write to each table                                 one edge on the write copy, on that table's write
+                                                               address group in each lane, and on each AHB word
+                                                               written
+e      a read-back of each table from each copy                one edge each on the capture group, the read
+                                                               register and the fabric's read data words
+=====  ======================================================  ==================================================
+
+``make gating`` runs it on the RTL, and ``make gating_mutants`` also runs it
+on five faulty copies of the RTL (``tests/cases/gating_mutants/``), each of
+which must fail. Both are part of CI.
+
 Mutants that survive
 --------------------
 
-Five of sign-off's drawn mutants survive the bench, and we found none of
-them observable at the pins where the specification defines the outputs:
+Five of sign-off's drawn mutants survive the main bench, in release 1.0 and
+in the ECO's patched RTL alike, since the draw is the same. Each changes
+when a clock gate opens, which the pins can't show, and the gating bench
+catches each of them when the same change is made in a copy of the RTL:
 
-- Inverting the reset term in the enables of stage gates 9 and 10 (all 19,
-  control 107) makes the R4 and M1 registers load every cycle outside reset
-  and not during it. Their readers sample them only in a descriptor's valid
-  cycle, so only power and ``out_desc`` during and after reset change, and
-  ``out_desc`` is undefined until the next delivery.
-- ``capture_pending`` of lane 0's VRF level stuck at 1 (all 31) reloads the
-  capture register every cycle. The extra load lands on the edge after the
-  one that is used.
-- Reset values of the port level's ``marker`` and ``capture_pending``
-  inverted (all 24, control 100) give one spurious load of a read register
-  right after reset, which the next read-back or lookup loads again before
-  it is used.
+=========  =========================================================  ==========================================
+Mutant     Change                                                     Caught by the gating bench
+=========  =========================================================  ==========================================
+19 (all)   reset term inverted in the enable of lane 0's stage        check a: ``stage_clk[9]`` of lane 0 gets
+           gate 9                                                     100 edges in 100 idle cycles
+107        the same in stage gate 10                                  check a: ``stage_clk[10]``, 100 edges
+(control)
+31 (all)   lane 0's VRF ``capture_pending`` stuck at 1                check a: the VRF capture clock gets 99
+                                                                      edges
+24 (all)   reset value of the port level's ``marker`` inverted        check a: one edge on the read register's
+                                                                      clock right after the reset
+100        reset value of the port level's ``capture_pending``        check a: one edge on the port capture
+(control)  inverted                                                   clock right after the reset
+=========  =========================================================  ==========================================
 
-A two-copy simulation, the RTL beside each mutant for 3 million core cycles
-a seed with random traffic, both resets and AHB accesses, showed no port
-difference outside ``out_desc`` during a core reset. It ran outside the
-repository. Its random tables made 99.7% of deliveries parity errors, which
-zero the attributes, so the calls on mutants 19 and 31 rest mostly on the
-reasoning above.
+The copies in ``tests/cases/gating_mutants/`` make each change in every
+lane, or at lane 0 through the lane's parameter, where sign-off's mutant
+touches lane 0's instance alone. None of the five is equivalent to the
+design, since each changes a gated clock, so no equivalence proof was run
+for them. Sign-off's mutant rates are unchanged by the gating bench, which
+it does not run: 90% over all modules and 90% in control logic, for 1.0 and
+for the ECO's RTL.
 
 The bench does not check the assertion on the core's write data register
 that the timing exception on ``wd_in`` relies on, because it cannot reach

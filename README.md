@@ -15,17 +15,23 @@ The picture is the routed design of run F8, commit `2c44f08` (blue: SRAM
 macros, green: cell density, orange: clock gates and clock buffers, red:
 pins).
 
+## Releases
+
+| Release | Commit | What changed | Verdict |
+|---|---|---|---|
+| 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
+| 1.1 | not yet released | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | not signed off yet |
+
 ## Status
 
-The design is **signed off**: run F8, the routed database of commit
+Release 1.0 is **signed off**: run F8, the routed database of commit
 `2c44f08`, gave SIGNOFF PASS with the release bars (`signoff run
 --release`, 29 checks pass, last at `c64d94b`), its figures are recorded in
 `runs/signoff.csv`, and every project check passes. `signoff/pending` is
-empty. F8's stages through detailed route were built in a fresh clone with
-an empty build folder and stayed up to date at `2c44f08`, where the ECO
-stage and everything after it ran. Run F9, a whole `make signoff` at 8
-threads from a fresh clone with an empty build folder, rebuilt the same
-databases bit for bit and gave SIGNOFF PASS (`runs/signoff_f7_f8.rst`).
+empty. Run F9, a whole `make signoff` at 8 threads from a fresh clone with
+an empty build folder, rebuilt the same databases bit for bit and gave
+SIGNOFF PASS, in 1 hour 55 minutes (`runs/release_1_0.rst`, with the worst
+paths of each mode and corner in `runs/worst_paths_1_0.txt`).
 
 The figures below are F8's. RTL freeze was declared at `ad18cee`; the one
 RTL change since, which holds the SRAMs idle in test mode, names its reason
@@ -73,7 +79,15 @@ Closed:
 - Core clock: a structure built from the floorplan (clock gates copied to
   the leaves of at most 16 registers, three levels of buffers, a trunk from
   the corner pin) meets insertion delay, skew and slew at every corner
-  (`runs/clock_tree.rst`, `runs/signoff_f5_f6.rst`).
+  (`runs/clock_tree.rst`, `runs/signoff_f5_f6.rst`). It had its own review
+  from the requirements and the specification's clocking sections
+  (`doc/design_review.rst`, third section): no case needs an RTL, constraint
+  or flow change, and the budget now has a row for the SRAM clock buffer.
+- Clock gating: the specification gives exact edge counts for every gated
+  group, and `tests/gating/` checks them by counting gated clock edges on
+  the RTL of 1.0 and of the ECO. It catches the five mutants that survive
+  sign-off's pin-level bench (`doc/testbench.rst`); the command's mutant
+  rates stay at 90% and 90%.
 - Hold in both modes at SS and FF, through global-route repair and the ECO
   stage on the routed block (`flow/11_eco.tcl`), which repairs hold to a
   5 ps margin on extracted parasitics and routes incrementally, falling back
@@ -93,9 +107,7 @@ Open:
   (DRT-1231) and routes clean after that net's wire is removed, about
   8 minutes lost. The ECO stage's full-route fallback has not run on this
   block.
-- Five drawn mutants survive the bench. We found none of them observable
-  at the pins where the specification defines the outputs
-  (`doc/testbench.rst`); the calls on two of them rest mostly on reasoning.
+- Release 1.1, the MTU tag ECO, is being built and has not signed off.
 
 ## Tools
 
