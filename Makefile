@@ -74,6 +74,7 @@ place: pdn
 
 include flow/backend.mk
 include flow/checks.mk
+include eco/mtu_tags/eco.mk
 
 # Floorplan and scan targets on the placed database
 check:
@@ -115,25 +116,42 @@ check_fail:
 	  echo "check_floorplan rejected a database against another outline, as it must"; \
 	fi
 
-# Continuous integration: lock, RTL, bench and mutants; the flow through
-# placement; the floorplan and scan check; the constraints before routing
+# Clock gating edge counts on the RTL, and the same bench against faulty
+# copies of it, each of which must fail
+gating: eco_sources
+	tests/gating/run.sh -w build/gating/rtl
+	tests/gating/run.sh -r $(ECO_SOURCES)/rtl -w build/gating/rtl_$(ECO_NAME)
+
+gating_mutants:
+	tests/gating/mutants.sh build/gating/mutants
+
+# Continuous integration: lock, RTL, bench and mutants of release 1.0 and of
+# the ECO's patched copy; clock gating; the flow through placement; the
+# floorplan and scan check; the constraints before routing
 ci:
 	signoff run signoff/eif.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
+	$(MAKE) eco_sources
+	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	  --out build/signoff/ci-$(ECO_NAME)
+	$(MAKE) gating
+	$(MAKE) gating_mutants
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) check_fail
 	signoff run signoff/eif.toml --early $(RESULTS_DIR)/6_place.odb -j $(NUM_THREADS) --out build/signoff/ci-early
 
-# Sign-off: the whole flow to GDS, the signoff command and the project's own
-# checks; every part runs, and the target fails if any of them fails
+# Sign-off: release 1.0 to GDS with the signoff command and the project's own
+# checks, then the same for the release 1.1 ECO on its routed database; every
+# part runs, and the target fails if any of them fails
 signoff: gds
 	@status=0; \
 	signoff run signoff/eif.toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco_mtu_tags_signoff || status=1; \
 	exit $$status
 
-.PHONY: ci check_fail signoff placed_timing
+.PHONY: ci check_fail signoff placed_timing gating gating_mutants
 
 include flow/views.mk
 

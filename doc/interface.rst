@@ -18,7 +18,7 @@ in_ready               out    L          core_clk    lane l accepts at an edge w
 in_desc                in     96L        core_clk    input descriptors
 out_valid              out    L          core_clk    lane l delivers a merged descriptor
 out_desc               out    256L       core_clk    merged descriptors
-out_mtu_exceeded       out    L          core_clk    length greater than merged MTU
+out_mtu_exceeded       out    L          core_clk    frame with pushed tags longer than merged MTU
 out_parity_error       out    L          core_clk    an entry read was in error
 fabric_clk             in     1                      fabric clock, 400 MHz
 fabric_rst_n           in     1          fabric_clk  fabric reset, active low, synchronous
@@ -58,6 +58,16 @@ core reset ``out_mtu_exceeded`` and ``out_parity_error`` are 0 and
 ``out_desc`` is undefined until the next delivery. Each accepted
 descriptor is delivered exactly once and in order, unless a core reset flushes
 it, in which case it is not delivered at all.
+
+From release 1.1 on, ``out_mtu_exceeded`` counts the tags that the rewrite
+block will push. It is set when ``length`` plus 4 for the outer tag (when
+``out_desc`` bits 138:137, its TPID select, are not 0) and 4 for the inner
+tag (when bits 166:155, its VID, are not 0) exceeds the merged MTU in bits
+104:91, summed in 15 bits, and it is 0 when ``out_parity_error`` is 1. A
+descriptor of length 1496 with an MTU of 1500 and only the outer tag pushed
+gives 1500 and no flag, and the same descriptor with both tags gives 1504
+and the flag. Release 1.0 set the flag when ``length`` alone exceeded the
+MTU.
 
 A lookup and a table write that meet on one entry are ordered by the write's
 bubble: a descriptor accepted before the cycle in which ``in_ready`` is low

@@ -197,8 +197,21 @@ Handle, length and index are kept. Because the first entry in error can send
 the walk to an arbitrary entry, the tables read after it are not defined, and
 no field depends on them.
 
-Otherwise ``out_mtu_exceeded`` is set when ``length`` is greater than the
-merged MTU. A length equal to the MTU is not exceeded.
+Otherwise ``out_mtu_exceeded`` is set when the frame that the rewrite block
+sends is longer than the merged MTU. The rewrite block pushes the merged VLAN
+tags into the frame, 4 bytes each, so from release 1.1 on the flag is set
+when
+
+    length + 4 * (number of tags pushed)  >  merged MTU
+
+The outer tag counts as pushed when its TPID select (``outer_tag`` bits 1:0)
+is not 0, and the inner tag when its VID (``inner_tag`` bits 11:0) is not 0.
+The sum is taken in 15 bits, so a length near the 14-bit top can't wrap. A
+frame equal to the MTU is not exceeded. For example, with a merged MTU of
+1500, an outer tag with TPID select 1 and an inner tag with VID 100, a length
+of 1492 gives a frame of 1500 and no flag, and 1493 gives 1501 and the flag.
+With the same tags and an MTU of 16,383, a length of 16,380 gives 16,388 and
+the flag. Release 1.0 compared ``length`` alone with the merged MTU.
 
 The error capture register records the first descriptor in error to leave the
 block. Its table and kind are those of the first entry in error in walk order,

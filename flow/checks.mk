@@ -3,6 +3,8 @@
 
 CHECK_ODB          ?= $(or $(RESULTS_DIR),build/eif)/6_final.odb
 CHECK_DIR          ?= build/checks
+# RTL in place of design.json's, for an ECO's patched copy
+CHECK_RTL          ?=
 HOLD_SHARE_MAX_PCT ?= 10
 SLVT_MAX_PCT       ?= 32
 UTIL_BAND          ?= 45 75
@@ -28,7 +30,7 @@ check-scan-shift:
 	scripts/scan_shift_sim --netlist $(CHECK_ODB) --work $(CHECK_DIR)/scan
 
 check-reset-sim:
-	scripts/four_state_reset_sim --netlist $(CHECK_ODB) --work $(CHECK_DIR)/reset
+	scripts/four_state_reset_sim --netlist $(CHECK_ODB) --work $(CHECK_DIR)/reset $(addprefix --rtl ,$(CHECK_RTL))
 
 # Every check above, given a bad input, must fail
 checks-fail: check-scan-shift

@@ -1,5 +1,6 @@
 # Layout picture: macros, cell density and pins of a database, as a PNG
-#   openroad -python flow/layout_picture.py DATABASE PICTURE
+#   openroad -python flow/layout_picture.py DATABASE PICTURE [NAME_PREFIX,...]
+# Cells whose names start with a given prefix are marked in magenta.
 import struct
 import sys
 import zlib
@@ -9,6 +10,7 @@ import odb
 from openroad import Design, Tech
 
 database, picture = sys.argv[1], sys.argv[2]
+prefixes = tuple(sys.argv[3].split(",")) if len(sys.argv) > 3 else ()
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -70,6 +72,16 @@ for bterm in block.getBTerms():
         rows, columns = pixels(pin.getBBox())
         image[max(0, rows.start - 2):rows.stop + 2, max(0, columns.start - 2):columns.stop + 2] = (200, 20, 20)
 
+# Marked cells
+marked = 0
+for inst in block.getInsts() if prefixes else ():
+    if inst.getName().startswith(prefixes):
+        rows, columns = pixels(inst.getBBox())
+        image[max(0, rows.start - 3):rows.stop + 3, max(0, columns.start - 3):columns.stop + 3] = (230, 0, 200)
+        marked += 1
+if prefixes and not marked:
+    sys.exit(f"layout picture: no cell starts with {', '.join(prefixes)}")
+
 raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
 
@@ -82,4 +94,4 @@ with open(picture, "wb") as out:
     out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     out.write(chunk(b"IEND", b""))
-print(f"layout picture: {picture}, {width} x {height} pixels, {len(macros)} macros")
+print(f"layout picture: {picture}, {width} x {height} pixels, {len(macros)} macros, {marked} cells marked")
