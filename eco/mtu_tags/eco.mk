@@ -12,7 +12,7 @@ export ECO_REGISTERS := *.u_lane.out_mtu_exceeded
 ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports
 ECO_BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 
-.PHONY: eco_sources eco_synth eco_cones eco_patch eco_repair eco_finish eco_mtu_tags eco_mtu_tags_signoff views_1_0
+.PHONY: eco_sources eco_synth eco_cones eco_patch eco_hold eco_repair eco_finish eco_mtu_tags eco_mtu_tags_signoff views_1_0
 
 # Patched copy of the RTL, model and bench
 eco_sources:
@@ -31,15 +31,22 @@ eco_cones: eco_synth
 	  $(STAGE) 2_cones $(ECO_RESULTS)/cones.tcl $(ECO_RESULTS)/1_synth.v $(ECO_DIR)/cone.tcl $(COMMON) @ECO_REGISTERS -- \
 	  $(OPENROAD) $(ECO_DIR)/cone.tcl
 
-# The cones on the routed 1.0 database, placed and routed incrementally
+# The cones on the routed 1.0 database, placed and routed incrementally,
+# then delay buffers where hold on the extraction is under the margin
 eco_patch: eco_cones finish
 	@$(ECO_ENV) ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_RESULTS)/cones.tcl \
-	  $(STAGE) 9_route $(ECO_RESULTS)/9_route.odb $(RESULTS_DIR)/stamps/10_finish $(ECO_RESULTS)/cones.tcl \
-	  $(ECO_DIR)/eco.tcl flow/eco_route.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  $(STAGE) 9_patch $(ECO_RESULTS)/9_patch.odb $(RESULTS_DIR)/stamps/10_finish $(ECO_RESULTS)/cones.tcl \
+	  $(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl flow/eco_route.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) $(ECO_DIR)/eco.tcl
 
+eco_hold: eco_patch
+	@$(ECO_ENV) $(STAGE) 9_route $(ECO_RESULTS)/9_route.odb $(ECO_RESULTS)/stamps/9_patch $(ECO_DIR)/hold.tcl \
+	  $(ECO_DIR)/route.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc \
+	  $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  $(OPENROAD) $(ECO_DIR)/hold.tcl
+
 # The 1.0 ECO stage, finish and GDS on the patched database
-eco_repair: eco_patch
+eco_repair: eco_hold
 	@$(ECO_ENV) $(STAGE) 9_eco $(ECO_RESULTS)/9_eco.odb $(ECO_RESULTS)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl \
 	  flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc \
 	  $(BACKEND_COMMON) $(ECO_SETTINGS) -- \

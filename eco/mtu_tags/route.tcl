@@ -1,0 +1,289 @@
+# Incremental placement and route of an ECO's new cells, for eco.tcl and hold.tcl
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Pins of every net and the place of every cell, before the edits
+proc take_snapshot {} {
+  set ::nets_before {}
+  set ::cells_before {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::nets_before [$net getName] [net_pins $net]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+proc start_incremental_route {} {
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Legalization
+# Only the new cells move: every other placed cell is locked while the
+# placer runs and released after.
+proc legalize_new_cells {added} {
+  set new {}
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set moved 0
+  foreach inst $locked {
+    if {[dict get $::cells_before [$inst getName]] ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "$moved unchanged cells moved in legalization"
+  }
+}
+
+# Kept wires over new cells
+# The incremental router does not move a kept M1 or M2 wire, or a via down to
+# M2, that crosses a new cell and holds the track its pins need, so such nets
+# are routed again as well.
+proc bin_new_cells {added} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [[[ord::get_db_tech] findLayer M2] getPitch]
+  set ::bin_size [expr {2 * $dbu}]
+  set ::bins {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $cell x0 y0 x1 y1
+    for {set i [expr {$x0 / $::bin_size}]} {$i <= $x1 / $::bin_size} {incr i} {
+      for {set j [expr {$y0 / $::bin_size}]} {$j <= $y1 / $::bin_size} {incr j} {
+        dict lappend ::bins $i,$j $cell
+      }
+    }
+  }
+}
+
+proc overlaps_new_cell {x0 y0 x1 y1} {
+  lassign [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]] \
+    x0 x1 y0 y1
+  for {set i [expr {$x0 / $::bin_size}]} {$i <= $x1 / $::bin_size} {incr i} {
+    for {set j [expr {$y0 / $::bin_size}]} {$j <= $y1 / $::bin_size} {incr j} {
+      if {![dict exists $::bins $i,$j]} {
+        continue
+      }
+      foreach cell [dict get $::bins $i,$j] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc low_shape_over_new_cell {net decoder} {
+  $decoder begin [$net getWire]
+  set layer ""
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $layer in {M1 M2} && [overlaps_new_cell {*}$previous {*}$point]} {
+          return 1
+        }
+        set previous $point
+      } \
+      $odb::dbWireDecoder_VIA - \
+      $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        if {$previous ne "" && $bottom in {M1 M2} && [overlaps_new_cell {*}$previous {*}$previous]} {
+          return 1
+        }
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      }
+  }
+  return 0
+}
+
+# Kept wires cut inside their own pins
+# The router writes a wire that crosses a worker's edge as two pieces that
+# meet on that gcell line. Where they meet inside a pin of their own net, the
+# next route gives the pin to the worker on the near side, and when every
+# access point of the pin lies beyond the line that worker stops with
+# DRT-1231, as u_ahb_slave.rdata[18]/SE did in each ECO route of release
+# 1.0. Such nets are routed again.
+proc cut_in_own_pin {net decoder grid_lines} {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      dict lappend shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  $decoder begin [$net getWire]
+  set points {}
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
+      if {[llength $points] == 2 && [dict exists $shapes $layer]} {
+        set horizontal [expr {[lindex $points 0 1] == [lindex $points 1 1]}]
+        foreach end $points {
+          lassign $end x y ext
+          set line [expr {$horizontal ? "x,$x" : "y,$y"}]
+          if {$ext != 0 || ![dict exists $grid_lines $line]} {
+            continue
+          }
+          foreach shape [dict get $shapes $layer] {
+            lassign $shape x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+              return 1
+            }
+          }
+        }
+      }
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        return 0
+      }
+      set layer [[$decoder getLayer] getName]
+      set points {}
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend points [list {*}[lrange [$decoder getPoint] 0 1] -1]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [lrange [$decoder getPoint_ext] 0 2]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA
+              || $op == $odb::dbWireDecoder_RECT} {
+      set points {via via via}
+    }
+  }
+}
+
+# Wires to route again: nets whose pins changed, kept wires over the new
+# cells and kept wires cut inside their own pins. Sets rerouted and counts.
+proc clear_wires {added} {
+  set block [ord::get_db_block]
+  set ::rerouted {}
+  set ::counts [dict create pins 0 over 0 cut 0]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::rerouted $net
+      dict incr ::counts pins
+    }
+  }
+
+  bin_new_cells $added
+  set grid [$block getGCellGrid]
+  set grid_lines {}
+  foreach x [$grid getGridX] {
+    dict set grid_lines x,$x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set grid_lines y,$y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[low_shape_over_new_cell $net $decoder]} {
+      dict incr ::counts over
+    } elseif {[cut_in_own_pin $net $decoder $grid_lines]} {
+      puts "eco: [$net getName] is cut on a gcell line inside its own pin, rerouting it"
+      dict incr ::counts cut
+    } else {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend ::rerouted $net
+  }
+  puts [format "eco: %d nets to route: %d with changed pins, %d over new cells, %d cut inside their pins" \
+    [llength $::rerouted] {*}[dict values $::counts]]
+}
+
+# Detailed route
+# The 1.0 ECO stage's route session runs on the written database, in a folder
+# of its own, and stops at the 16th pass as the ECO stage's does. A pin
+# without an access point (DRT-1231) stops it; that net's wire then goes too
+# and the route runs again. Returns the number of attempts.
+proc route_written {output name} {
+  set block [ord::get_db_block]
+  set route_dir $::env(RESULTS_DIR)/$name
+  set reports $::env(REPORTS_DIR)/$name
+  file mkdir $route_dir $reports
+  set placed $route_dir/placed.odb
+  set blockers $route_dir/blockers.txt
+  set attempts 0
+  while {1} {
+    incr attempts
+    write_db $placed
+    file delete $blockers
+    set route_env [list RESULTS_DIR=$route_dir REPORTS_DIR=$reports ECO_ROUTE_ODB=$placed \
+      ECO_ROUTE_NETS=$blockers ECO_ROUTE_ATTEMPT=$attempts \
+      ECO_ROUTE_END_ITERATION=[expr {min($::env(DRT_END_ITERATION), 16)}]]
+    if {![catch {exec env {*}$route_env openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+          $::env(FLOW_DIR)/eco_route.tcl >@ stdout 2>@ stderr}]} {
+      break
+    }
+    if {![file exists $blockers] || $attempts >= 3} {
+      error "ECO route failed, see $reports/9_eco_droute_$attempts.log"
+    }
+    set channel [open $blockers]
+    foreach net_name [split [string trim [read $channel]] \n] {
+      set net [$block findNet $net_name]
+      puts "eco: $net_name stopped the router, rerouting it"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::rerouted $net
+    }
+    close $channel
+  }
+  file rename -force $route_dir/9_eco.odb $output
+  file delete $placed $blockers
+  return $attempts
+}
