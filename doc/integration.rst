@@ -8,9 +8,12 @@ beyond ``doc/interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``, all from the
-routed database ``build/eif/6_final.odb``. ``make views_only`` writes them
-again from that database without running the flow first.
+``make views`` writes the hand-off views of the current release, 1.1, into
+``build/views/``, all from the ECO's routed database
+``build/eif_mtu_tags/6_final.odb``. ``make views_1_0`` writes those of
+release 1.0 from ``build/eif/6_final.odb`` into ``build/views_1_0/``, and
+``make views_only`` writes the views of a given ``RESULTS_DIR`` again without
+running the flow first.
 
 ============  ====================================  ===================================================
 View          Files                                 Contents
@@ -55,6 +58,23 @@ they hold for this route only.
 ``views/pin_order.csv`` is the committed pin order, a copy of the file that
 the pin stage writes. ``make views_pin_order`` copies a new build's file over
 it, so that a change of the pins shows as a change of this file.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes only the logic in front of the two ``out_mtu_exceeded``
+registers, which now add the pushed tags to the length (``doc/interface.rst``).
+It is an ECO on release 1.0's routed database, and its sign-off holds the
+outline, the pins and their order, the clock tree and the place of every
+other cell to 1.0's.
+
+The pipe integrator must take again every view that carries the logic or
+its timing: the netlist, the GDS, both SPEF files and both Liberty models,
+and the shipped SDC, whose mean clock arrival comes from the new route. The
+LEF, the pin order, the outline, the supply pins and the clock pin's load
+are those of 1.0, and so is the core clock's insertion delay at the port
+registers, so the pipe's floorplan, pin assignment and clock spine stay as
+they are. The figures of each release are in ``runs/``.
 
 Checks
 ~~~~~~
