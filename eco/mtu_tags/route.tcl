@@ -149,27 +149,128 @@ proc low_shape_over_new_cell {net decoder} {
 # next route gives the pin to the worker on the near side, and when every
 # access point of the pin lies beyond the line that worker stops with
 # DRT-1231, as u_ahb_slave.rdata[18]/SE did in each ECO route of release
-# 1.0. Such nets are routed again.
-proc cut_in_own_pin {net decoder grid_lines} {
-  set shapes {}
-  foreach iterm [$net getITerms] {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer box
-      dict lappend shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# 1.0. The two pieces are joined into one segment again, over the same metal,
+# and a cut end there with no piece to join takes the whole wire. Routing
+# such a net again instead costs hold: the new route of the buffered
+# ahb_hwdata[12] net left ten fabric registers up to 23 ps short of hold at
+# FF in a trial.
+
+proc wire_records {net decoder} {
+  set records {}
+  set record ""
+  $decoder begin [$net getWire]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
+      if {$record ne ""} {
+        lappend records $record
+      }
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      set record [dict create layer [$decoder getLayer] type [$decoder getWireType] \
+        rule NULL points {}]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      dict set record rule [$decoder getRule]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      dict lappend record points [list {*}[lrange [$decoder getPoint] 0 1] -1]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict lappend record points [lrange [$decoder getPoint_ext] 0 2]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      dict set record via [$decoder getTechVia]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # getRect takes references, which Tcl cannot pass; the four offsets
+      # are the data of the opcode and of the three after it.
+      set wire [$net getWire]
+      set index [$decoder getJunctionId]
+      set rect {}
+      for {set i $index} {$i < $index + 4} {incr i} {
+        lappend rect [$wire getData $i]
+      }
+      dict set record rect $rect
+    } else {
+      error "wire of [$net getName]: opcode $op is not handled"
     }
   }
+  return $records
+}
+
+proc write_wire_records {net records} {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach record $records {
+    if {[dict get $record rule] ne "NULL"} {
+      $encoder newPath [dict get $record layer] [dict get $record type] [dict get $record rule]
+    } else {
+      $encoder newPath [dict get $record layer] [dict get $record type]
+    }
+    foreach point [dict get $record points] {
+      lassign $point x y ext
+      if {$ext < 0} {
+        $encoder addPoint $x $y
+      } else {
+        $encoder addPoint $x $y $ext
+      }
+    }
+    if {[dict exists $record via]} {
+      $encoder addTechVia [dict get $record via]
+    }
+    if {[dict exists $record rect]} {
+      $encoder addRect {*}[dict get $record rect]
+    }
+  }
+  $encoder end
+}
+
+# Segment records only: two points on one track
+proc is_segment {record} {
+  return [expr {[llength [dict get $record points]] == 2 && ![dict exists $record via]
+    && ![dict exists $record rect]}]
+}
+
+# Index of another segment on the same layer and track with an end at x y,
+# or -1
+proc far_piece {records skip layer x y horizontal} {
+  set index 0
+  foreach record $records {
+    if {$index != $skip && [is_segment $record] && [dict get $record layer] eq $layer} {
+      lassign [dict get $record points] p q
+      if {$horizontal == ([lindex $p 1] == [lindex $q 1])} {
+        foreach end [list $p $q] {
+          if {[lindex $end 0] == $x && [lindex $end 1] == $y} {
+            return $index
+          }
+        }
+      }
+    }
+    incr index
+  }
+  return -1
+}
+
+# One segment from a and b, which meet end to end, with their outer ends
+proc joined_piece {a b} {
+  set points [concat [dict get $a points] [dict get $b points]]
+  set horizontal [expr {[lindex $points 0 1] == [lindex $points 1 1]}]
+  set axis [expr {$horizontal ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  return [dict replace $a points [list [lindex $points 0] [lindex $points end]]]
+}
+
+# Whether a segment of the net ends, cut, on a gcell line inside its pins
+proc has_cut_in_pin {net decoder shapes grid_lines} {
   $decoder begin [$net getWire]
   set points {}
-  set layer ""
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
       if {[llength $points] == 2 && [dict exists $shapes $layer]} {
-        set horizontal [expr {[lindex $points 0 1] == [lindex $points 1 1]}]
+        lassign $points p q
+        set horizontal [expr {[lindex $p 1] == [lindex $q 1]}]
         foreach end $points {
           lassign $end x y ext
-          set line [expr {$horizontal ? "x,$x" : "y,$y"}]
-          if {$ext != 0 || ![dict exists $grid_lines $line]} {
+          if {$ext != 0 || ![dict exists $grid_lines [expr {$horizontal ? "x,$x" : "y,$y"}]]} {
             continue
           }
           foreach shape [dict get $shapes $layer] {
@@ -189,19 +290,79 @@ proc cut_in_own_pin {net decoder grid_lines} {
       lappend points [list {*}[lrange [$decoder getPoint] 0 1] -1]
     } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
       lappend points [lrange [$decoder getPoint_ext] 0 2]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA
-              || $op == $odb::dbWireDecoder_RECT} {
-      set points {via via via}
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_RECT} {
+      set points {x x x}
     }
   }
 }
 
+proc join_cut_pieces {net decoder grid_lines} {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      dict lappend shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![has_cut_in_pin $net $decoder $shapes $grid_lines]} {
+    return 0
+  }
+  set records [wire_records $net $decoder]
+  set joined 0
+  set found 1
+  while {$found} {
+    set found 0
+    set index 0
+    foreach record $records {
+      set layer [[dict get $record layer] getName]
+      if {[is_segment $record] && [dict exists $shapes $layer]} {
+        lassign [dict get $record points] p q
+        set horizontal [expr {[lindex $p 1] == [lindex $q 1]}]
+        foreach end [list $p $q] {
+          lassign $end x y ext
+          if {$ext != 0 || ![dict exists $grid_lines [expr {$horizontal ? "x,$x" : "y,$y"}]]} {
+            continue
+          }
+          foreach shape [dict get $shapes $layer] {
+            lassign $shape x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+              continue
+            }
+            set other [far_piece $records $index [dict get $record layer] $x $y $horizontal]
+            if {$other < 0} {
+              return -1
+            }
+            set piece [joined_piece $record [lindex $records $other]]
+            set records [lreplace $records [expr {max($index, $other)}] [expr {max($index, $other)}]]
+            set records [lreplace $records [expr {min($index, $other)}] [expr {min($index, $other)}] $piece]
+            incr joined
+            set found 1
+            break
+          }
+          if {$found} {
+            break
+          }
+        }
+      }
+      if {$found} {
+        break
+      }
+      incr index
+    }
+  }
+  if {$joined} {
+    write_wire_records $net $records
+  }
+  return $joined
+}
+
 # Wires to route again: nets whose pins changed, kept wires over the new
-# cells and kept wires cut inside their own pins. Sets rerouted and counts.
+# cells and cut ends inside their own pins that can't be joined. Sets
+# rerouted and counts.
 proc clear_wires {added} {
   set block [ord::get_db_block]
   set ::rerouted {}
-  set ::counts [dict create pins 0 over 0 cut 0]
+  set ::counts [dict create pins 0 over 0 cut 0 joined 0]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -232,17 +393,23 @@ proc clear_wires {added} {
     }
     if {[low_shape_over_new_cell $net $decoder]} {
       dict incr ::counts over
-    } elseif {[cut_in_own_pin $net $decoder $grid_lines]} {
-      puts "eco: [$net getName] is cut on a gcell line inside its own pin, rerouting it"
-      dict incr ::counts cut
     } else {
-      continue
+      set joined [join_cut_pieces $net $decoder $grid_lines]
+      if {$joined > 0} {
+        puts "eco: [$net getName] was cut on a gcell line inside its own pin, joined"
+        dict incr ::counts joined
+        continue
+      } elseif {$joined == 0} {
+        continue
+      }
+      puts "eco: [$net getName] ends cut inside its own pin, rerouting it"
+      dict incr ::counts cut
     }
     odb::dbWire_destroy [$net getWire]
     lappend ::rerouted $net
   }
-  puts [format "eco: %d nets to route: %d with changed pins, %d over new cells, %d cut inside their pins" \
-    [llength $::rerouted] {*}[dict values $::counts]]
+  puts [format "eco: %d nets to route: %d with changed pins, %d over new cells, %d cut inside their pins;\
+    %d cut wires joined" [llength $::rerouted] {*}[dict values $::counts]]
 }
 
 # Detailed route
