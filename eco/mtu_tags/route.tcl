@@ -25,7 +25,7 @@ proc take_snapshot {} {
   }
 }
 
-proc start_incremental_route {} {
+proc prepare_route {} {
   set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,7 +33,6 @@ proc start_incremental_route {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   remove_fillers
-  global_route -start_incremental
 }
 
 # Legalization
@@ -424,6 +423,14 @@ proc route_written {output name} {
   file mkdir $route_dir $reports
   set placed $route_dir/placed.odb
   set blockers $route_dir/blockers.txt
+  # The detailed router routes a net without a wire only along its guides,
+  # and skips one that has none without a word.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "net [$net getName] has neither a wire nor guides"
+    }
+  }
   set attempts 0
   while {1} {
     incr attempts
