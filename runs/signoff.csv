@@ -15,3 +15,19 @@ eif,setup_slack_ns,0.188828
 eif,synth_cells,20752
 eif,timed_endpoints,33459
 eif,wire_length_um,354419
+eif_mtu_tags,bench_latency_cycles,11
+eif_mtu_tags,bench_throughput_pct,100
+eif_mtu_tags,cell_area_um2,4508.41
+eif_mtu_tags,core_area_um2,34446.6
+eif_mtu_tags,die_area_um2,36113.6
+eif_mtu_tags,excepted_endpoints,6982
+eif_mtu_tags,exceptions,15
+eif_mtu_tags,hold_slack_ns,0.005131
+eif_mtu_tags,max_delays_ns,1
+eif_mtu_tags,multicycles,4
+eif_mtu_tags,period_ns,1
+eif_mtu_tags,power_mw,92.3819
+eif_mtu_tags,setup_slack_ns,0.140552
+eif_mtu_tags,synth_cells,20715
+eif_mtu_tags,timed_endpoints,33459
+eif_mtu_tags,wire_length_um,357137
