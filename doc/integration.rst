@@ -72,9 +72,12 @@ The pipe integrator must take again every view that carries the logic or
 its timing: the netlist, the GDS, both SPEF files and both Liberty models,
 and the shipped SDC, whose mean clock arrival comes from the new route. The
 LEF, the pin order, the outline, the supply pins and the clock pin's load
-are those of 1.0, and so is the core clock's insertion delay at the port
-registers, so the pipe's floorplan, pin assignment and clock spine stay as
-they are. The figures of each release are in ``runs/``.
+are those of 1.0, and so is the core clock's tree. Its mean arrival at the
+registers, from which the port budgets count, moved from 267.8 to 267.9 ps at
+SS and stayed at 186.2 ps at FF, and its latest sink from 323.0 to 323.7 ps
+at SS, through the coupling of the new wires. The pipe's floorplan, pin
+assignment and clock spine therefore stay as they are. The figures of each
+release are in ``runs/`` (``runs/release_1_0.rst``, ``runs/eco_mtu_tags.rst``).
 
 Checks
 ~~~~~~

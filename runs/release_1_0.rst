@@ -13,6 +13,21 @@ and all of the project's checks passed on the same database. The release run
 gave the same verdict. F9's ``8_groute``, ``9_route``, ``9_eco`` and
 ``6_final`` databases were equal to F8's byte for byte (``runs/signoff_f7_f8.rst``).
 
+Run F10 built release 1.0 once more, with ``make gds NUM_THREADS=8`` in a
+fresh clone of ``705e5ca`` (the same design, bench, constraints and flow as
+``c64d94b``) with an empty build folder, in 65 minutes. Its ``9_route.odb``
+and ``6_final.odb`` are again equal to F9's byte for byte (the GDS differs
+only in its time stamp). After the clone was brought to ``3ee09ba``, whose
+1.0 files are unchanged, every stage stayed up to date and ``make signoff``
+gave::
+
+    SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as F8, and the clock report and every project check
+passed. F10's stage times were 19, 16, 15, 15, 73, 171, 182, 371, 1,406,
+1,534, 116 and 17 s from synthesis to GDS, with other runs on the machine,
+and the sign-off took 944 s.
+
 Machine time
 ------------
 

@@ -40,6 +40,11 @@ F6     8372148 (9)   2        sign-off            +179.0    0         -1.7      
 F7     e43b67a (10)  2        sign-off            +187.9    0         +0.8         0         0        clock slew 36.2 ps, ECO clean     signoff_f7_f8.rst
 F8     2c44f08 (10)  2        sign-off            +188.8    0         +5.1         0         0        ECO 3 hold buffers, 92.3 mW       signoff_f7_f8.rst
 F9     34173c1 (11)  2        sign-off            +188.8    0         +5.1         0         0        clean rebuild, equal to F8        signoff_f7_f8.rst
+F10    3ee09ba (12)  2        sign-off            +188.8    0         +5.1         0         0        release 1.0 rebuilt, equal to F8  release_1_0.rst
+E0     3ee09ba (13)  2        ECO, stopped        +122.5    0         -23.1        0         0        1.1, hold short at FF             eco_mtu_tags.rst
+E1     a4d9ef5 (13)  2        ECO, failed         +122.5    0         +5.1         0         0        1.1, 218 nets unrouted (14)       eco_mtu_tags.rst
+E2     4b67c1f (13)  2        ECO sign-off        +140.6    0         +5.1         0         0        1.1, 145 cells added, record run  eco_mtu_tags.rst
+F11    b824c94 (15)  2        sign-off, both      +140.6    0         +5.1         0         0        1.0 and 1.1 in one make signoff   eco_mtu_tags.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -82,35 +87,21 @@ everything after it ran.
 (11) F9 ran ``make signoff`` in a fresh clone of ``34173c1`` with an empty
 build folder, and its sign-off at ``c64d94b``.
 
-The clock report of C2 (``scripts/clock_report.tcl`` on ``7_cts.odb``,
-parasitics estimated from placement)::
+(12) F10 built every 1.0 stage with ``make gds`` in a fresh clone of
+``705e5ca`` with an empty build folder. Its ``6_final.odb`` equals F8's and
+F9's byte for byte. The clone was then brought to ``3ee09ba``, where those
+stages stayed up to date and ``make signoff`` ran the 1.0 sign-off, the clock
+report and the checks.
 
-    corner     min (ps)   max (ps)  skew (ps)  latest pin
-    slow          338.5      445.6      107.1  lanes[1].u_lane.u_vrf.bank[0].sram.u_sram.macro/clk
-    typical       267.6      354.2       86.6  lanes[1].u_lane.u_vrf.bank[0].sram.u_sram.macro/clk
-    fast          227.2      303.6       76.5  lanes[1].u_lane.u_vrf.bank[0].sram.u_sram.macro/clk
-    register clock slew at typical: worst 91.6 ps at lanes[1].u_lane.stage_load[11]/CLK
+(13) E0, E1 and E2 are the release 1.1 ECO on F10's database in the same
+clone. E0 (``3ee09ba``) was stopped in the 1.0 ECO stage, E1 (``a4d9ef5``)
+failed in the finish stage, and E2 (``4b67c1f``) ran the ECO stages anew
+with ``make eco_mtu_tags_signoff``. Slack is the ECO stage's own, extracted,
+over both modes, before its repair.
 
-Of the 6,290 flops, the median arrives at 414 ps and the latest at 432 ps at
-the slow corner, and the 16 SRAM clock pins at 410 to 446 ps. The tree is
-about 65 ps too deep for 350 ps everywhere, and a few early flops near the
-root (338 ps) set the skew together with the northwestern VRF banks, whose
-buffers hang 60 to 126 um from the nearest free-running leaf. Hold at the
-fast corner to all 1,536 wd_in pins has 953 ps of slack under the write data
-exception (``make wd_hold``, C2).
+(14) Nets without wires, not router violations: the detailed router skipped
+218 nets that had no guides, and the finish stage's routing check stopped.
 
-With leaf clusters of at most 30 sinks within 60 um (C4), the same placement
-gave::
-
-    slow          343.8      409.5       65.7  lanes[1].u_lane.u_vrf.bank[0].sram.u_sram.macro/clk
-    fast          218.5      286.2       67.7  lanes[0].u_lane.r4_error[3]/CLK
-    register clock slew at typical: worst 91.6 ps at lanes[1].u_lane.stage_load[11]/CLK
-
-Skew now meets 80 ps at both corners, insertion delay is 60 ps over 350 at
-the slow corner, and one net still sets the slew. These settings are the
-flow's defaults from then on, but no route has been made with them yet.
-
-The overflow of P3 is from a trial global route of the placed database with
-the flow's layer adjustments (M2 0.5, M3 0.35, M4 0.2, M5 to M7 0.1 to 0.2):
-8 overflows at the mouths of the port macros' pin channels. Without the
-adjustments the same route had none.
+(15) F11 is one ``make signoff NUM_THREADS=8`` in the same clone at
+``b824c94``, with every stage of 1.0 and of the ECO up to date: the 1.0
+sign-off, its clock report and checks, then the ECO's. Slack is 1.1's.

@@ -9,63 +9,76 @@ later. Software writes and reads the tables through a 32-bit AHB-Lite slave on
 a 400 MHz fabric clock. The block is one flat ASAP7 block at 1.0 GHz with 16
 SRAM macros, its core clock entering at the southwest corner.
 
-![Layout, two lanes](runs/final_lanes2_f8.png)
+![Layout of release 1.1, two lanes](runs/final_mtu_tags_e2.png)
 
-The picture is the routed design of run F8, commit `2c44f08` (blue: SRAM
-macros, green: cell density, orange: clock gates and clock buffers, red:
-pins).
+The picture is the routed block of release 1.1, run E2 (blue: SRAM macros,
+green: cell density, orange: clock gates and clock buffers, magenta: the
+cells that the ECO added, red: pins). Release 1.0's is
+`runs/final_lanes2_f8.png`.
 
 ## Releases
 
 | Release | Commit | What changed | Verdict |
 |---|---|---|---|
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
-| 1.1 | not yet released | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | not signed off yet |
+| 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
 
 ## Status
 
 Release 1.0 is **signed off**: run F8, the routed database of commit
 `2c44f08`, gave SIGNOFF PASS with the release bars (`signoff run
---release`, 29 checks pass, last at `c64d94b`), its figures are recorded in
-`runs/signoff.csv`, and every project check passes. `signoff/pending` is
-empty. Run F9, a whole `make signoff` at 8 threads from a fresh clone with
-an empty build folder, rebuilt the same databases bit for bit and gave
-SIGNOFF PASS, in 1 hour 55 minutes (`runs/release_1_0.rst`, with the worst
-paths of each mode and corner in `runs/worst_paths_1_0.txt`).
+--release`, 29 checks pass, last at `c64d94b`), and every project check
+passes. Runs F9 and F10 rebuilt it bit for bit from fresh clones with empty
+build folders and gave SIGNOFF PASS (`runs/release_1_0.rst`, with F9's time
+by stage and the worst paths of each mode and corner in
+`runs/worst_paths_1_0.txt`).
 
-The figures below are F8's. RTL freeze was declared at `ad18cee`; the one
-RTL change since, which holds the SRAMs idle in test mode, names its reason
-in its commit (`08a9365`). The outline is fixed: core 234.954 x 146.610 um,
-die 239.274 x 150.930 um.
+Release 1.1 is **signed off**: run E2, the ECO on F10's copy of the 1.0
+database, passed every check of `signoff run signoff/eif_mtu_tags.toml` but
+the record, which had no row yet, and the record run on the same database
+gave SIGNOFF PASS and wrote the rows in `runs/signoff.csv`. Run F11, one
+`make signoff NUM_THREADS=8` at `b824c94` in the clone of F10 with every
+stage up to date, then gave SIGNOFF PASS for 1.0 (29 checks) and for 1.1
+(30 checks, record included), and the clock report and every project check
+passed on both databases. The ECO added 145 cells, removed 75 and moved or
+resized none (`runs/eco_mtu_tags.rst`, worst paths in
+`runs/worst_paths_1_1.txt`). `signoff/pending` is empty.
 
-| Target (specification) | Limit | Result | Run |
+RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
+the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
+Release 1.1 changes the RTL only through `eco/mtu_tags/rtl.patch`. The
+outline is fixed: core 234.954 x 146.610 um, die 239.274 x 150.930 um.
+
+| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 |
 |---|---|---|---|
-| Throughput per lane | 100% less one cycle per table write | 100% | F8 |
-| Latency | at most 13 cycles | 11 cycles | F8 |
-| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | F8 |
-| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | F8 |
-| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | F8 |
-| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | F8 |
-| Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | F8 |
-| Port registers from the mean arrival | at most 50 ps | 17.7 ps | F8 |
-| Slew, capacitance, fanout | Liberty limits | no violation | F8 |
-| Hold buffers | under 10% of standard-cell area | 4.76% | F8 |
-| SLVT cells | at most 32% | 3.26% | F8 |
-| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | F8 |
-| Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | F8 |
-| Routing | no violation, no open or short | 0 router violations, routing check passes | F8 |
-| LVS | clean | passes | F8 |
-| DRC | no class beyond a stock block's | passes | F8 |
-| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | F8 |
-| Four-state reset, RTL and final netlist | no control output X | pass | F8 |
-| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | F8 |
-| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | F8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | F8 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | F8 |
+| Throughput per lane | 100% less one cycle per table write | 100% | 100% |
+| Latency | at most 13 cycles | 11 cycles | 11 cycles |
+| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | met, worst +140.6 ps (the new compare) |
+| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +5.1 ps at FF |
+| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | 268.4 to 323.7 ps at SS, 185.9 to 224.7 ps at FF |
+| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | 55.3 ps at SS, 38.7 ps at FF |
+| Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | the same |
+| Port registers from the mean arrival | at most 50 ps | 17.7 ps | 17.9 ps |
+| Slew, capacitance, fanout | Liberty limits | no violation | no violation |
+| Hold buffers | under 10% of standard-cell area | 4.76% | 4.75% |
+| SLVT cells | at most 32% | 3.26% | 3.25% |
+| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | 92.4 mW (estimate) |
+| Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | 0.82% VDD (5.7 mV), 0.76% VSS |
+| Routing | no violation, no open or short | 0 router violations, routing check passes | the same |
+| LVS | clean | passes | passes |
+| DRC | no class beyond a stock block's | passes | passes |
+| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | the same |
+| Four-state reset, RTL and final netlist | no control output X | pass | pass, patched RTL |
+| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | unchanged, 55.3% |
+| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | 20,715 synthesized, 27,222 placed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% |
+| Coverage | 90% of lines and branches | 100% of lines and branches | 100% |
+| ECO size (the change's own goals) | at most 160 added, 126 removed, 580 nets rerouted | - | 145, 75, 479 |
 
 Clock figures are the clock report's (`scripts/clock_report.tcl`,
-extracted, committed as `runs/clock_report.txt`); the command gives 37.9 ps
-of skew. Runs are listed in [runs/runs.rst](runs/runs.rst).
+extracted, committed as `runs/clock_report.txt` for 1.0 and
+`runs/clock_report_1_1.txt` for 1.1); the command gives 37.9 ps of skew for
+both. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
@@ -89,9 +102,9 @@ Closed:
   sign-off's pin-level bench (`doc/testbench.rst`); the command's mutant
   rates stay at 90% and 90%.
 - Hold in both modes at SS and FF, through global-route repair and the ECO
-  stage on the routed block (`flow/11_eco.tcl`), which repairs hold to a
-  5 ps margin on extracted parasitics and routes incrementally, falling back
-  to a full route if that stalls.
+  stage on the routed block (`flow/11_eco.tcl`), which times both modes on
+  extracted parasitics, repairs when anything is under its 5 ps hold margin
+  and routes incrementally, falling back to a full route if that stalls.
 - Reset removal, grid, power, IR drop, parasitics and electrical checks.
 - Flow: stages rerun on a change of their own files or settings only; the
   outline is fixed and checked; detailed routing converges in about 20
@@ -100,14 +113,30 @@ Closed:
   database every view was written and read back, and the shipped SDC gave
   the project constraints' worst setup and hold within 0.002 ps in both
   modes at SS and FF.
+- Release 1.1, the MTU tag ECO (`eco/mtu_tags/`, `runs/eco_mtu_tags.rst`):
+  patches of the RTL, model and bench applied to a copy, the 1.0 synthesis
+  of that copy, and scripts on the routed 1.0 database that copy the two
+  changed registers' cones in, remove the 75 gates left dead, place the 145
+  new ones with every other cell locked and route incrementally in one
+  attempt. Its bench has a twelfth run for the new rule. The DRT-1231 stop
+  of every 1.0 ECO route was a kept wire cut on a worker's edge inside its
+  own pin; the ECO script joins such wires, and the ECO routed without it.
+- Views of 1.1, written by the step that `make views` runs on E2's
+  database: every view read back, the pin order and the LEF equal to 1.0's,
+  the shipped SDC within 0.001 ps of the project's constraints.
 
 Open:
 
-- Each ECO route so far stops once on `u_ahb_slave.rdata[18]/SE`
-  (DRT-1231) and routes clean after that net's wire is removed, about
-  8 minutes lost. The ECO stage's full-route fallback has not run on this
-  block.
-- Release 1.1, the MTU tag ECO, is being built and has not signed off.
+- The 1.0 ECO stage (`flow/11_eco.tcl`) repairs hold on placement
+  estimates after its slew repair. In a trial of the 1.1 ECO it timed hold
+  at -23.1 ps at FF and found nothing to repair. 1.1 therefore judges hold on
+  the extraction in a stage of its own (`eco/mtu_tags/hold.tcl`); the 1.0
+  stage is frozen with release 1.0 and still has the weakness.
+- The 1.0 ECO stage still routes the scan enable net again once when it
+  repairs (DRT-1231, about 8 minutes), since the join is in the 1.1 ECO's
+  scripts only.
+- The slowest input slew of 1.1 is at a new cone gate, 293 ps against the
+  320 ps limit at SS, on the long net from lane 1's length register.
 
 ## Tools
 
@@ -123,18 +152,23 @@ here.
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, power grid, placement (`build/eif/`) |
 | `make gds` | clock tree, global and detailed routing, the ECO stage, fill, extraction and GDS after placement |
-| `make views` | the hand-off views in `build/views/`, each read back (`make views_only` without rebuilding) |
+| `make views` | the hand-off views of release 1.1 in `build/views/`, each read back (`make views_1_0` for 1.0, `make views_only` without rebuilding) |
 | `make clock_report` | insertion delay, skew and slew at every flop and SRAM clock pin; fails on a missed target |
 | `make checks` | the project's own checks: hold-buffer share, Vt mix, utilization, scan shift, four-state reset |
+| `make eco_mtu_tags` | release 1.1: the ECO's patched copy, its synthesis and the ECO stages on 1.0's routed database (`build/eif_mtu_tags/`) |
+| `make eco_mtu_tags_signoff` | the ECO, `signoff run signoff/eif_mtu_tags.toml`, its clock report and the project's checks |
+| `make gating` | the clock gating bench on the RTL of 1.0 and of the ECO (`make gating_mutants` on five faulty copies) |
 | `make ci` | the test command (below) |
-| `make signoff` | the whole flow, `signoff run signoff/eif.toml`, the clock report and the project's checks |
+| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, then the ECO and its sign-off, each with the clock report and the project's checks |
 | `make LANES=3 place` | the three-lane variant, in `build/eif_lanes3/` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
---only lock,design,bench,mutants,coverage`, the flow through placement, the
-floorplan and scan check with its bad-input cases, and `signoff run --early`
-on the placed database. `build/` may be a link to a cache folder and is not
-committed. A stage reruns when the content of its input files or its own
+--only lock,design,bench,mutants,coverage` on release 1.0 and on the ECO's
+patched copy, the clock gating bench and its faulty copies, the flow through
+placement, the floorplan and scan check with its bad-input cases, and
+`signoff run --early` on the placed database. `.ci/run` with an empty HOME
+passed in 19 minutes in a fresh clone of `23d20cc`. `build/` may be a link to a cache folder and is
+not committed. A stage reruns when the content of its input files or its own
 settings change.
 
 ## Layout of the repository
@@ -147,7 +181,8 @@ settings change.
 | `constraints/` | SDC for the functional and shift modes, and the flow's own |
 | `flow/` | one Tcl script per stage, settings and make fragments |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, pending items |
+| `eco/` | the ECOs on the released database: patches, scripts, make fragment |
 | `doc/` | specification, interface, design review, testbench, integration notes |
 | `runs/` | run table, run records, layout pictures |
 | `views/` | the committed pin order |
