@@ -5,10 +5,21 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 export FLOW_DIR := $(CURDIR)/flow
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The 1.25 GHz grade builds release 1.1's patched RTL from its own copy
+ifeq ($(SPEED_GRADE),1250mhz)
+DESIGN_JSON := grades/1250mhz/design.json
+else
+DESIGN_JSON := design.json
+endif
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Two lanes build in build/eif, which sign-off reads; other counts beside it.
-ifeq ($(LANES),2)
+# Two lanes build in build/eif, which sign-off reads; other counts and the
+# faster grade beside it.
+ifeq ($(SPEED_GRADE),1250mhz)
+RESULTS_DIR ?= build/eif_1250mhz
+else ifeq ($(LANES),2)
 RESULTS_DIR ?= build/eif
 else
 RESULTS_DIR ?= build/eif_lanes$(LANES)
@@ -30,7 +41,7 @@ FLOORPLAN_SETTINGS := @LANES @CORE_WIDTH_UM @CORE_HEIGHT_UM @CORE_MARGIN_UM @PIN
   @TAP_CELL @TAP_DISTANCE_UM
 PINS_SETTINGS := @LANES @MACRO_HALO_UM @PIN_LAYER_HORIZONTAL @PIN_LAYER_VERTICAL
 PDN_SETTINGS := @MACRO_HALO_UM
-PLACE_SETTINGS := @DONT_USE_CELLS @FLOW_SDC @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @PLACE_DENSITY \
+PLACE_SETTINGS := @CLOCK_PERIOD_PS @DONT_USE_CELLS @FLOW_SDC @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @PLACE_DENSITY \
   @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS @SCAN_CHAINS_CORE @SCAN_CHAIN_FABRIC
 
 .PHONY: all libs synth scan floorplan pins pdn place check early image clean_results
@@ -47,7 +58,7 @@ libs:
 	  done; \
 	done
 
-synth: libs
+synth: libs $(if $(filter 1250mhz,$(SPEED_GRADE)),grade_sources)
 	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v $(RTL_FILES) flow/1_synth.tcl $(COMMON) $(SYNTH_SETTINGS) @RTL_FILES -- \
 	  yosys -c flow/1_synth.tcl
 
@@ -75,6 +86,7 @@ place: pdn
 include flow/backend.mk
 include flow/checks.mk
 include eco/mtu_tags/eco.mk
+include grades/1250mhz/grade.mk
 
 # Floorplan and scan targets on the placed database
 check:

@@ -56,11 +56,14 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2500 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# Functional core period of the speed grade
+set crossing_bound $::env(CLOCK_PERIOD_PS)
+
 # Clock crossings
 # The clock ports stay unrelated in shift, so crossings keep the functional
-# bound of one core period and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# bound of one core period of the speed grade and have no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 

@@ -651,3 +651,128 @@ and 2.4 mW per 256x128 or 64x256 macro at full read rate. Run F8 measured
 hold buffers at 4.76% of standard-cell area, SLVT at 3.3% of cells, and a
 drop of 0.81% on VDD and 0.75% on VSS at 92.3 mW (TT, workload, SRAM powers
 estimated).
+
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 2.0 is the block for the chip's faster grade, with ``core_clk`` at
+0.8 ns. Its function and cycle behaviour are those of release 1.1: 11 cycles
+of latency, one descriptor per lane per cycle, and the MTU check that counts
+the pushed tags. Its outline, pins, pin order, SRAMs and corner clock entry
+are those of release 1.0, so it drops into the same place in the pipe. It is
+implemented again from synthesis with the same flow scripts, selected by
+``SPEED_GRADE=1250mhz``, and signed off as ``eif_1250mhz``.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+The core-clock port budgets keep their share of the period, because the
+next-hop stage and the rewrite block are retimed with the chip's grade. The
+fabric clock, the AHB-Lite and interrupt budgets and scan shift do not change.
+
+=========================================  ==============  ==============
+Item                                       1.0 and 1.1     2.0
+=========================================  ==============  ==============
+``core_clk`` period in ``func``            1.0 ns          0.8 ns
+``core_clk`` uncertainty, setup and hold   30 ps, 10 ps    30 ps, 10 ps
+west ``in_*``, input and output            400 ps (40%)    320 ps
+east ``out_*``, output                     500 ps (50%)    400 ps
+scan ports on core flops in ``func``       250 ps (25%)    200 ps
+crossing bound, both modes                 1.0 ns          0.8 ns
+SRAM power at full read rate               1.2, 2.4 mW     1.5, 3.0 mW
+=========================================  ==============  ==============
+
+The SRAM powers are per 256x64 macro and per 256x128 or 64x256 macro, scaled
+with the clock. The constraint files take the core period from the flow's
+``CLOCK_PERIOD_PS`` and derive the three port budgets and the crossing bound
+from it, so both grades share one set of constraints.
+
+Reset lengths stay as specified. The core reset's 16 cycles are 12.8 ns at
+0.8 ns, which still cover the 4 core cycles to reach every core flop and the
+7.5 ns for the fabric side to see the core's reset state. The fabric reset's
+4 fabric cycles (10 ns) are far longer than the 4 core cycles (3.2 ns) that
+the core needs to see a request low.
+
+Cycle budget at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The terms are those of the budgets above, at the slow corner with 5% OCV, the
+macros' 10% derate and 80 ps of skew. The last column is release 1.1's routed
+database timed with the 0.8 ns constraints on its sign-off extraction at SS,
+which shows what a layout made for 1.0 ns leaves at the new period.
+
+=============================  ====================================================  ===========  ============
+Path                           Terms (ps)                                            Total of     1.1 at
+                                                                                     800          0.8 ns (ps)
+=============================  ====================================================  ===========  ============
+read cycle, each level         clock to rd_out 240, wire and bank select 160,        540          +307.4
+                               setup 30, uncertainty 30, skew 80
+address cycle, parent pointer  clock to Q 90, decode and wire 160, hold buffers      505          +166.2
+to the next table's address    90, macro setup 55, uncertainty 30, skew 80
+residue select R3              clock to rd_out 240, count decode and 16:1 select     640          +145.3
+                               260, setup 30, uncertainty 30, skew 80
+member select S                clock to Q 90, one 16:1 select 260, wire 60,          550          above
+                               setup 30, uncertainty 30, skew 80                                  +158
+hash residue A1 to R3          clock to Q 90, one 6-bit partial sum 350, wire 60,    640          +33.2
+                               setup 30, uncertainty 30, skew 80
+MTU compare with tag sum M2    clock to Q 90, tag detect and 15-bit add and          560          -59.4
+                               compare 300, wire 30, setup 30, uncertainty 30,
+                               skew 80
+stage clock gate enable        clock to Q 90, valid and read-bit logic 150,          470 against  +6.5
+                               wire 40, gate setup 30, uncertainty 30, the gate's    the gate's
+                               earlier clock 130                                     own edge
+east output ``out_*``          clock to Q 90, output buffer and wire 80,             650          +88.6
+                               budget 400, uncertainty 30, leaf after the mean
+                               50
+west input ``in_*``            budget 320, input buffer and wire 60, gate or flop    490          +128.2
+                               setup 50, uncertainty 30, leaf before the mean 30
+=============================  ====================================================  ===========  ============
+
+The MTU compare binds. Release 1.1 placed it as an ECO into cells sized for
+1.0 ns, as a 12-gate ripple of LVT cells, and at 0.8 ns it is 59 ps short.
+Synthesized for 0.8 ns with the rest of the lane, the 4-bit tag sum and the
+15-bit compare need about eight gate levels, and the budget leaves 240 ps of
+margin. The hash residue and the stage clock gate enables come next. A stage
+gate is a copy of the clock gate at the leaf of its 16 registers, so its own
+clock arrives one leaf driver earlier than the registers', and its enable,
+which comes from the stage valid and read bits of the lane, has that much less
+time. Both keep a few tens of picoseconds only, so they are the first paths to
+read at placement. The read cycle, the address cycle and the two selects keep
+more than 140 ps (the member select in S is not among the 400 worst
+endpoints, which end at +158 ps). The east outputs keep 88.6 ps after losing the 100 ps
+of their budget and the 200 ps of the period, so out_* must stay near the east
+edge as in 1.0.
+
+No RTL change is planned. If placed timing at SS shows a path that the
+implementation cannot close, such as the compare, where the tag count can be
+taken one stage earlier in M1, the change is made as a patch on release 1.1's
+RTL that keeps the latency at 11 cycles.
+
+Clocking and hold
+~~~~~~~~~~~~~~~~~
+
+The clock structure is release 1.0's and is rebuilt on the grade's placement
+with the same settings. Its insertion delay does not depend on the period:
+release 1.1 arrives at 268.4 to 323.7 ps at SS with 55.3 ps of skew, so the
+level budget above stands, and the targets of 350 ps and 80 ps are unchanged.
+At 0.8 ns the insertion delay is 40% of the period, which costs nothing
+within the core clock, since only the skew enters a path, and the port
+budgets count from the mean arrival.
+
+Hold is checked as before at SS and FF. Setup repair at 0.8 ns upsizes
+drivers on the same address and read-data paths whose hold at the SRAM pins
+needs buffers at FF (55 ps derated), so hold at FF is judged again after
+every repair, and the ECO stage of the grade judges it on the extraction of
+the routed block. The crossings keep their bound of one core period in both
+modes, 0.8 ns. Release 1.1's worst crossing, into the core reset state's
+synchronizer on the fabric side, is 340 ps long, 426.5 ps inside the bound.
+
+Power
+~~~~~
+
+Release 1.1 draws 92.4 mW at TT on the workload (estimate, typical-only SRAM
+views), of which 69.6 mW in the SRAMs. Almost all of it is on the core clock
+and scales with it, so about 115 mW is expected at 1.25 GHz, and the static
+drop, 0.82% on VDD in release 1.1, grows to about 1.0% against the 3% limit.
+At full read rate the 16 SRAMs of the limits draw 30 mW (twelve at 1.5 mW,
+four at 3.0 mW).

@@ -6,8 +6,18 @@ export LANES ?= 2
 export NUM_THREADS ?= 8
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Synthesis
+# Speed grade: 1000mhz for releases 1.0 and 1.1, 1250mhz for release 2.0.
+# The constraints take the core period from CLOCK_PERIOD_PS.
+export SPEED_GRADE ?= 1000mhz
+ifeq ($(SPEED_GRADE),1250mhz)
+export CLOCK_PERIOD_PS = 800
+else ifeq ($(SPEED_GRADE),1000mhz)
 export CLOCK_PERIOD_PS = 1000
+else
+$(error SPEED_GRADE is 1000mhz or 1250mhz, not $(SPEED_GRADE))
+endif
+
+# Synthesis
 export SYNTH_VT = LVT SLVT
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ABC's delay mapper crashes on the multi-output full adder

@@ -33,13 +33,16 @@ model = ["sram/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sram/fakeram7_64x256.sv"]
 
+# The constraints take the core period of the speed grade from CLOCK_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/eif_func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/eif_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }
