@@ -137,30 +137,42 @@ gating: eco_sources
 gating_mutants:
 	tests/gating/mutants.sh build/gating/mutants
 
-# Continuous integration: lock, RTL, bench and mutants of release 1.0 and of
-# the ECO's patched copy; clock gating; the flow through placement; the
-# floorplan and scan check; the constraints before routing
+# Continuous integration: lock, RTL and bench of release 1.0, of the ECO's
+# patched copy and of the 1.25 GHz grade, with mutants and coverage of 1.0 and
+# of the grade, whose RTL and bench are the ECO's; clock gating; the grade's
+# flow through placement with the floorplan and scan check; the constraints
+# before routing, on the grade's placed database and on 1.0's synthesized
+# netlist. 1.0 shares every flow script with the grade, so only the grade is
+# placed here.
 ci:
 	signoff run signoff/eif.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
 	$(MAKE) eco_sources
-	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench -j $(NUM_THREADS) \
 	  --out build/signoff/ci-$(ECO_NAME)
+	$(MAKE) grade_sources
+	signoff run signoff/eif_1250mhz.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	  --out build/signoff/ci-1250mhz
 	$(MAKE) gating
 	$(MAKE) gating_mutants
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) check_fail
-	signoff run signoff/eif.toml --early $(RESULTS_DIR)/6_place.odb -j $(NUM_THREADS) --out build/signoff/ci-early
+	$(MAKE) synth
+	signoff run signoff/eif.toml --early $(RESULTS_DIR)/1_synth.v -j $(NUM_THREADS) --out build/signoff/ci-early
+	$(MAKE) grade_1250mhz_place
+	$(GRADE_MAKE) check
+	$(GRADE_MAKE) check_fail
+	signoff run signoff/eif_1250mhz.toml --early $(GRADE_RESULTS)/6_place.odb -j $(NUM_THREADS) \
+	  --out build/signoff/ci-early-1250mhz
 
 # Sign-off: release 1.0 to GDS with the signoff command and the project's own
-# checks, then the same for the release 1.1 ECO on its routed database; every
-# part runs, and the target fails if any of them fails
+# checks, then the same for the release 1.1 ECO on its routed database and for
+# the 1.25 GHz grade; every part runs, and the target fails if any of them
+# fails
 signoff: gds
 	@status=0; \
 	signoff run signoff/eif.toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco_mtu_tags_signoff || status=1; \
+	$(MAKE) grade_1250mhz_signoff || status=1; \
 	exit $$status
 
 .PHONY: ci check_fail signoff placed_timing gating gating_mutants

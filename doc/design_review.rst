@@ -5,7 +5,9 @@ The plan was reviewed before design work, by readers who had only the
 requirements and the plan, and again later from the requirements alone. The
 core clock structure that signed off in release 1.0 replaced the plan's, so
 it was reviewed the same way, from the requirements and the specification's
-clocking and floorplan sections alone. Each
+clocking and floorplan sections alone. The 1.25 GHz grade of release 2.0 was
+reviewed from the requirements and the specification's section on that grade
+alone, before its first run. Each
 row gives a case that failed against the plan, its severity, the fix now in
 ``doc/specification.rst``, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test=`` argument (``doc/testbench.rst``).
@@ -134,3 +136,61 @@ C14   minor      The specification gave no figures for fabric_clk's    The speci
 No case needs a change to the RTL, the constraints or the flow, so the
 released database stands. C1's driver and C9's count are recorded for the
 next release that rebuilds the tree.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+The reviewer had the requirements and the specification's section on the
+grade, worked each case from the kit's Liberty tables and the release 1.1
+figures that the section quotes, and set the severity. Most rows are faults
+of the section's budget, where a term was missing or wrong, and the fix is
+the corrected section. The last column names the run that measures the case
+on the grade (runs H1 to H4, ``runs/grade_1250mhz.rst``).
+
+====  =========  ====================================================  =======================================================  ===========================================
+Case  Severity   Failing case                                          Fix                                                      Covered by
+====  =========  ====================================================  =======================================================  ===========================================
+G1    serious    The stage clock gate enable row left 330 ps, while    The row is rebuilt from the measured path: the gate's    placed, global-route and sign-off timing
+                 release 1.1 measures +6.5 ps on the path. The ICG's   setup of about 60 ps, and the launch from the latest     of every stage gate enable (H1 global
+                 enable setup at SS is 52 to 60 ps, not 30, and the    leaf against the gate's earlier clock with 5% OCV. The   route: +82.7 ps at
+                 launch flop's skew and OCV against the gate's clock   fallback is named: SLVT cells on the enable cone, then   ``stage_gate[11]`` of lane 1)
+                 were left out. A slower gate clock takes the last     the enable taken from the stage registers one cycle
+                 6.5 ps.                                               earlier, both within 11 cycles.
+G2    minor      An earlier gate clock of 130 ps needs a gate delay    The figure was wrong. A stage gate copy is a leaf        clock report, slew at every register at
+                 that would break the 60 ps clock slew at TT.          driver, so its clock pin sees the level-1 output and     TT, SS and FF
+                                                                       its delay buffer, about 20 to 40 ps before its
+                                                                       registers at SS. The section gives the measured
+                                                                       offset.
+G3    minor      The west input row treated a gate enable endpoint     Gate and flop endpoints have rows of their own.          sign-off setup, ``in_valid`` to the stage
+                 like a flop, without the gate's earlier clock and                                                              0 gate (H1 global route: +125.1 ps)
+                 its setup.
+G4    minor      The MTU compare with its tag sum needs about 12       The row counts 12 levels (460 ps). The placed timing     placed and sign-off timing at M2 (H1
+                 gate levels, not 8, which leaves 60 to 90 ps rather   of the grade decides the tag count in M1, and with       placement: +145.4 ps, global route:
+                 than 240.                                             +145.4 ps there it is not needed.                        +121.1 ps)
+G5    minor      Six rows leave more margin than release 1.1           The table keeps the plan's terms beside both measured    placed, global-route and sign-off timing
+                 measures on the same path, by 61 to 324 ps, and the   columns, and the text reads the measured ones. The       of the grade, by endpoint group
+                 hash residue, at +33.2 ps, had no fallback.           hash residue's fallback is to move part of its
+                                                                       partial sum into the next of its four stages.
+G6    minor      With 5% OCV on the clock paths, a late launch and an  The 80 ps skew term covers the late-derated spread of    sign-off slack, whose paths carry the
+                 early capture that part near the root lose up to      the arrivals (55.3 ps in release 1.1) and the early      clock derate with common-path credit
+                 30 ps beyond the skew, and no row carried it.         derate of the capture after common-path credit, about
+                                                                       65 ps in all.
+G7    minor      The SRAMs' 10% derate is small against the kit's      The 10% derate is the specification's rule for a         sign-off slack, whose note marks the SRAM
+                 own SS to TT ratio of 1.46 to 1.50. At 1.5 the R3     typical-only view and stays. The SRAM rows are marked    paths as estimates
+                 row keeps about 62 ps.                                as estimates, with the margin at 1.5 beside them.
+G8    minor      The east output text counted the budget change the    Reworded: the time inside the block falls by 100 ps.     sign-off setup to ``out_*``
+                 wrong way.
+G9    minor      The crossing margin of 426.5 ps did not follow from   The section gives the terms: the 800 ps bound less the   sign-off slack, max delay in func and
+                 800 - 340 ps.                                         synchronizer flop's setup of 33 ps. A set_max_delay      shift
+                                                                       that ignores clock latency takes no uncertainty.
+G10   minor      The power figures mixed the Liberty views' SRAM       The section says that sign-off's power is the            sign-off power and ir, both rails
+                 power on the workload (69.6 mW) with the full-rate    workload's on the Liberty views with the full-rate
+                 figures, and the drop was given for VDD alone.        powers of the limits added to each macro, and gives
+                                                                       the drop on both rails.
+====  =========  ====================================================  =======================================================  ===========================================
+
+The reviewer also worked cases that hold: the row sums, the derated SRAM
+terms, the read cycle, hold at FF on the address and read-data paths after
+upsizing, the east output with the latest leaf, the port budgets, the
+insertion delay and skew, both reset lengths at 0.8 ns, the crossings in
+shift mode, the SRAM powers and the latency.

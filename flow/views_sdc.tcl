@@ -59,7 +59,9 @@ foreach key [array names ::clock_arrival::chosen] {
 # of at_mean_arrival. A port delay given against its reference pin is
 # rewritten to a plain -clock, with the arrival added to an input delay and
 # taken off an output delay. Any other use of sdc.tcl stops the script, so that
-# no budget is left out.
+# no budget is left out. The project's files take the core period from the
+# environment and derive budgets from it. Those values are written out as
+# numbers, so that the shipped file stands alone.
 set file [open $project_sdc]
 set lines [split [read -nonewline $file] "\n"]
 close $file
@@ -69,7 +71,15 @@ set output [list \
   "# Stand-alone $mode mode at the $corner_name corner, for this routed block only." \
 ]
 set budget_clocks {}
+namespace eval ::project_sdc {}
 foreach line $lines {
+  if {[regexp {^\s*set\s+(\w+)\s+(.*)$} $line -> variable value] && ![regexp {at_mean_arrival} $value]} {
+    set number [namespace eval ::project_sdc [list set $variable [namespace eval ::project_sdc [list subst $value]]]]
+    if {[regexp {\$::env\(|\[expr } $value]} {
+      lappend output "set $variable $number"
+      continue
+    }
+  }
   if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
     lappend output "# The delays below include each clock's propagated arrival at the register"
     lappend output "# nearest the mean arrival at this corner, early for -min and late for -max:"
@@ -85,11 +95,12 @@ foreach line $lines {
     dict set budget_clocks $variable $clock
     continue
   }
-  if {[regexp {^(\s*set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$} $line \
-      -> command direction variable side delay rest]} {
+  if {[regexp {^(\s*set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+|\$\w+|\[expr \{[^\}]*\}\])\s+(.*)$} \
+      $line -> command direction variable side delay rest]} {
     if {![dict exists $budget_clocks $variable]} {
       error "$project_sdc: \$$variable is not a clock reference: $line"
     }
+    set delay [namespace eval ::project_sdc [list subst $delay]]
     set clock [dict get $budget_clocks $variable]
     set offset $arrival($clock,$side)
     set delay [expr {$direction eq "input" ? $delay + $offset : $delay - $offset}]
