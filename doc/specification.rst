@@ -697,56 +697,76 @@ Cycle budget at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The terms are those of the budgets above, at the slow corner with 5% OCV, the
-macros' 10% derate and 80 ps of skew. The last column is release 1.1's routed
-database timed with the 0.8 ns constraints on its sign-off extraction at SS,
-which shows what a layout made for 1.0 ns leaves at the new period.
+macros' 10% derate and 80 ps of skew. The 80 ps cover the spread of the
+late-derated arrivals (55.3 ps in release 1.1) and the early derate of the
+capture clock after common-path credit, about 65 ps in all. Two columns are
+measured at SS with the 0.8 ns constraints on an extraction: release 1.1's
+routed database, which shows what a layout made for 1.0 ns leaves at the new
+period, and the grade's own routed database before its ECO stage (run H1).
 
-=============================  ====================================================  ===========  ============
-Path                           Terms (ps)                                            Total of     1.1 at
-                                                                                     800          0.8 ns (ps)
-=============================  ====================================================  ===========  ============
-read cycle, each level         clock to rd_out 240, wire and bank select 160,        540          +307.4
+=============================  ====================================================  ========  ===========  ===========
+Path                           Terms (ps)                                            Total     1.1 at       2.0, H1
+                                                                                     of 800    0.8 ns (ps)  (ps)
+=============================  ====================================================  ========  ===========  ===========
+read cycle, each level         clock to rd_out 240, wire and bank select 160,        540       +307.4       +296.4
                                setup 30, uncertainty 30, skew 80
-address cycle, parent pointer  clock to Q 90, decode and wire 160, hold buffers      505          +166.2
+address cycle, parent pointer  clock to Q 90, decode and wire 160, hold buffers      505       +166.2       +225.4
 to the next table's address    90, macro setup 55, uncertainty 30, skew 80
-residue select R3              clock to rd_out 240, count decode and 16:1 select     640          +145.3
+residue select R3              clock to rd_out 240, count decode and 16:1 select     640       +145.3       +130.2
                                260, setup 30, uncertainty 30, skew 80
-member select S                clock to Q 90, one 16:1 select 260, wire 60,          550          above
-                               setup 30, uncertainty 30, skew 80                                  +158
-hash residue A1 to R3          clock to Q 90, one 6-bit partial sum 350, wire 60,    640          +33.2
+member select S                clock to Q 90, one 16:1 select 260, wire 60,          550       above        +164.8
+                               setup 30, uncertainty 30, skew 80                               +158
+hash residue A1 to R3          clock to Q 90, one 6-bit partial sum 350, wire 60,    640       +33.2        +83.0
                                setup 30, uncertainty 30, skew 80
-MTU compare with tag sum M2    clock to Q 90, tag detect and 15-bit add and          560          -59.4
-                               compare 300, wire 30, setup 30, uncertainty 30,
-                               skew 80
-stage clock gate enable        clock to Q 90, valid and read-bit logic 150,          470 against  +6.5
-                               wire 40, gate setup 30, uncertainty 30, the gate's    the gate's
-                               earlier clock 130                                     own edge
-east output ``out_*``          clock to Q 90, output buffer and wire 80,             650          +88.6
+port parity M1                 clock to Q 120 (loaded), 256-bit parity and flags     720       not among    +62.2
+                               400, wire 60, setup 30, uncertainty 30, skew 80                 the worst
+MTU compare with tag sum M2    clock to Q 90, tag detect, 4-bit sum and 15-bit       720       -59.4        +145.3
+                               compare in 12 levels 460, wire 30, setup 30,
+                               uncertainty 30, skew 80
+stage clock gate enable        launch at a late leaf 50 after the gate's clock,      660       +6.5         +138.3
+                               clock to Q 70, reset or valid fanout to the lane's
+                               gate copies 480, gate setup 45, uncertainty 30,
+                               common-path credit -15
+east output ``out_*``          clock to Q 90, output buffer and wire 80,             650       +88.6        +141.4
                                budget 400, uncertainty 30, leaf after the mean
                                50
-west input ``in_*``            budget 320, input buffer and wire 60, gate or flop    490          +128.2
-                               setup 50, uncertainty 30, leaf before the mean 30
-=============================  ====================================================  ===========  ============
+west input to a flop           budget 320, input buffer and wire 60, setup 30,       470       not among    not among
+                               uncertainty 30, leaf before the mean 30                         the worst    the worst
+west input to a stage gate     budget 320, input buffer and wire 60, gate setup      530       +128.2       +156.0
+                               45, uncertainty 30, gate clock before the mean 75
+=============================  ====================================================  ========  ===========  ===========
 
-The MTU compare binds. Release 1.1 placed it as an ECO into cells sized for
-1.0 ns, as a 12-gate ripple of LVT cells, and at 0.8 ns it is 59 ps short.
-Synthesized for 0.8 ns with the rest of the lane, the 4-bit tag sum and the
-15-bit compare need about eight gate levels, and the budget leaves 240 ps of
-margin. The hash residue and the stage clock gate enables come next. A stage
-gate is a copy of the clock gate at the leaf of its 16 registers, so its own
-clock arrives one leaf driver earlier than the registers', and its enable,
-which comes from the stage valid and read bits of the lane, has that much less
-time. Both keep a few tens of picoseconds only, so they are the first paths to
-read at placement. The read cycle, the address cycle and the two selects keep
-more than 140 ps (the member select in S is not among the 400 worst
-endpoints, which end at +158 ps). The east outputs keep 88.6 ps after losing the 100 ps
-of their budget and the 200 ps of the period, so out_* must stay near the east
-edge as in 1.0.
+The SRAM terms rest on the macros' typical-only views with the
+specification's 10% derate, so those rows are estimates. The kit's own cells
+are about 1.5 times slower at SS than at TT, and at that ratio the clock to
+``rd_out`` would be about 325 ps, which would leave the residue select R3
+about 45 ps of its 130 ps.
 
-No RTL change is planned. If placed timing at SS shows a path that the
-implementation cannot close, such as the compare, where the tag count can be
-taken one stage earlier in M1, the change is made as a patch on release 1.1's
-RTL that keeps the latency at 11 cycles.
+Release 1.1 placed the MTU compare as an ECO into the gaps of the 1.0
+layout, where its 12 gates were left in small LVT cells far apart, and at
+0.8 ns it is 59 ps short. Synthesized with the rest of the lane, the
+netlist is the same (ABC gives the same mapping for 0.8 ns as for 1.0 ns),
+but placed and repaired at 0.8 ns the compare keeps +145.3 ps, so the tag
+count stays in M2. The grade's worst path is the port parity in M1, the
+256-bit parity tree behind the port capture register, at +62.2 ps. The hash
+residue comes next at +83.0 ps. Its fallback, should it be needed, is to move
+part of a partial sum into the next of its four stages.
+
+A stage gate is a copy of the clock gate beside its registers, driven from a
+level-1 buffer, so its clock arrives about 50 ps before the latest
+registers, and the gate's enable setup at SS is 41 to 60 ps. The worst
+enable is the core reset term, which fans out from one flop across both
+lanes, at +138.3 ps. Release 1.1 had +6.5 ps on this path because its repair
+saw 1.0 ns. The fallback would be SLVT cells on the enable cone, then an
+enable taken from the stage registers one cycle earlier, both within 11
+cycles. The east outputs keep +141.4 ps. The time inside the block for
+``out_*`` falls by 100 ps (from 500 to 400 ps), so the output registers must
+stay near the east edge as in release 1.0.
+
+No RTL change was needed. If a later change were to push a path past its
+budget, such as the compare, where the tag count can be taken one stage
+earlier in M1, the change would be made as a patch on release 1.1's RTL that
+keeps the latency at 11 cycles.
 
 Clocking and hold
 ~~~~~~~~~~~~~~~~~
@@ -755,24 +775,32 @@ The clock structure is release 1.0's and is rebuilt on the grade's placement
 with the same settings. Its insertion delay does not depend on the period:
 release 1.1 arrives at 268.4 to 323.7 ps at SS with 55.3 ps of skew, so the
 level budget above stands, and the targets of 350 ps and 80 ps are unchanged.
-At 0.8 ns the insertion delay is 40% of the period, which costs nothing
-within the core clock, since only the skew enters a path, and the port
-budgets count from the mean arrival.
+At 0.8 ns the insertion delay is 40% of the period. Within the core clock
+only the skew and the 5% derate on the parts of the launch and capture paths
+that they do not share enter a path, which the skew term of the budget
+covers, and the port budgets count from the mean arrival.
 
 Hold is checked as before at SS and FF. Setup repair at 0.8 ns upsizes
 drivers on the same address and read-data paths whose hold at the SRAM pins
 needs buffers at FF (55 ps derated), so hold at FF is judged again after
 every repair, and the ECO stage of the grade judges it on the extraction of
 the routed block. The crossings keep their bound of one core period in both
-modes, 0.8 ns. Release 1.1's worst crossing, into the core reset state's
-synchronizer on the fabric side, is 340 ps long, 426.5 ps inside the bound.
+modes, 0.8 ns. A set_max_delay that ignores clock latency takes no clock
+uncertainty, so a crossing has the bound less its capture flop's setup.
+Release 1.1's worst crossing, into the core reset state's synchronizer on
+the fabric side, is 340.4 ps long against 766.9 ps (800 ps less 33.1 ps of
+setup), 426.5 ps inside the bound.
 
 Power
 ~~~~~
 
-Release 1.1 draws 92.4 mW at TT on the workload (estimate, typical-only SRAM
-views), of which 69.6 mW in the SRAMs. Almost all of it is on the core clock
-and scales with it, so about 115 mW is expected at 1.25 GHz, and the static
-drop, 0.82% on VDD in release 1.1, grows to about 1.0% against the 3% limit.
-At full read rate the 16 SRAMs of the limits draw 30 mW (twelve at 1.5 mW,
-four at 3.0 mW).
+Sign-off's power is that of the workload run on the final netlist at TT,
+with the Liberty views' power of every cell and macro, and the
+specification's full-rate SRAM power added to each macro. Release 1.1 draws
+92.4 mW so (an estimate, since the SRAM views are typical only), of which
+69.6 mW in the SRAMs: their views' own power on the workload and the 24 mW
+of the specification's figures. At 1.25 GHz the added figures come to 30 mW
+(twelve macros at 1.5 mW, four at 3.0 mW), and nearly all the rest is on the
+core clock and scales with it, so about 115 mW is expected. The static drop
+of release 1.1, 0.82% on VDD and 0.76% on VSS, grows to about 1.0% on each
+rail, against the limit of 3%.

@@ -83,10 +83,10 @@ and left ten fabric registers up to 23 ps short of hold at FF.
 Runs
 ----
 
-All ran at 8 threads in ``/work/rel5``, a fresh clone of ``705e5ca``
-whose empty build folder built every 1.0 stage (run F10). The clone was
-brought forward to each commit below, where the 1.0 stages stayed up to
-date, since their files and settings are unchanged.
+All ran at 8 threads in a fresh clone of ``705e5ca`` whose empty build
+folder built every 1.0 stage (run F10). The clone was brought forward to
+each commit below, where the 1.0 stages stayed up to date, since their files
+and settings are unchanged.
 
 E0 (``3ee09ba``) ran inside ``make signoff``, after F10's sign-off. Its
 patch stage routed in one attempt, with no DRT-1231, in 925 s. It then
