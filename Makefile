@@ -163,19 +163,20 @@ ci:
 	  --out build/signoff/ci-early-1250mhz
 
 # Sign-off: release 1.0 to GDS with the signoff command and the project's own
-# checks, then the same for the release 1.1 ECO on its routed database and for
-# the 1.25 GHz grade; every part runs, and the target fails if any of them
-# fails
-signoff: gds
+# checks, then the same for the release 1.1 ECO on its routed database, and
+# for the 1.25 GHz grade; every part runs, and each target fails if any of its
+# parts fails. With make -j2 the grade is built beside release 1.0.
+signoff: signoff_releases grade_1250mhz_signoff
+
+signoff_releases: gds
 	@status=0; \
 	signoff run signoff/eif.toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco_mtu_tags_signoff || status=1; \
-	$(MAKE) grade_1250mhz_signoff || status=1; \
 	exit $$status
 
-.PHONY: ci check_fail signoff placed_timing gating gating_mutants
+.PHONY: ci check_fail signoff signoff_releases placed_timing gating gating_mutants
 
 include flow/views.mk
 

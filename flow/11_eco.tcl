@@ -1,5 +1,6 @@
 # ECO on the routed block: extracted timing in both modes, repair, incremental route
 source $::env(FLOW_DIR)/eco_scenes.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
 
 read_db $::env(RESULTS_DIR)/9_route.odb
 set block [ord::get_db_block]
@@ -185,9 +186,12 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REP
 
 # Setup and hold
 # repair_timing works on every scene, so hold repair sees both modes, the
-# removal checks from core_rst_n in shift included.
+# removal checks from core_rst_n in shift included. With
+# ECO_HOLD_ON_EXTRACTION = 1 hold is left to the round after the route: on
+# these estimates a trial found nothing to repair where the extraction timed
+# -23.1 ps at FF.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+if {!$::env(ECO_HOLD_ON_EXTRACTION) && [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
       -max_buffer_percent $::env(HOLD_BUFFER_MAX_PCT)} message]} {
   puts "eco: hold repair stopped: $message"
 }
@@ -338,6 +342,29 @@ foreach net [$block getNets] {
     incr crossing
   }
 }
+
+# Kept wires cut inside their own pins
+if {$::env(ECO_JOIN_CUT_WIRES)} {
+  set grid_lines [gcell_lines]
+  set joined 0
+  set cut 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set result [join_cut_pieces $net $decoder $grid_lines]
+    if {$result > 0} {
+      puts "eco: [$net getName] was cut on a gcell line inside its own pin, joined"
+      incr joined
+    } elseif {$result < 0} {
+      puts "eco: [$net getName] ends cut inside its own pin, rerouting it"
+      destroy_wire $net
+      lappend rerouted $net
+      incr cut
+    }
+  }
+  puts "eco: $joined cut wires joined, $cut routed again"
+}
 puts [format "eco: %d cells new or changed, %d nets to route, %d of them for wires over those cells" \
   [dict size $changed] [llength $rerouted] $crossing]
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
@@ -357,7 +384,14 @@ set placed $::env(RESULTS_DIR)/9_eco_placed.odb
 set blockers $::env(RESULTS_DIR)/9_eco_blockers.txt
 set attempts 0
 set full_route 0
-while {1} {
+# With hold left to the extraction, a first round that changed no cell and no
+# wire has nothing to route, and the database goes to the extraction as it is.
+set route_first [expr {!$::env(ECO_HOLD_ON_EXTRACTION) || [dict size $changed] || [llength $rerouted]}]
+if {!$route_first} {
+  write_db $::env(RESULTS_DIR)/9_eco.odb
+  puts "eco: nothing changed before the hold round, no route"
+}
+while {$route_first} {
   incr attempts
   write_db $placed
   file delete $blockers
@@ -411,6 +445,153 @@ file delete $spef
 set after [scene_figures]
 set slew_after [slew_violations]
 
+# Hold on the extraction
+# Delay buffers go at the data and scan inputs of flops and at the SRAMs'
+# input pins, whose hold at FF the route moves by up to 10 ps.
+proc delay_buffer_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [[$iterm getMTerm] getName]
+  if {[string match SDF* [$master getName]]} {
+    return [expr {$name in {D SI}}]
+  }
+  return [expr {[$master isBlock] && [[$iterm getMTerm] getIoType] eq "INPUT" && $name ne "clk"}]
+}
+
+if {$::env(ECO_HOLD_ON_EXTRACTION)} {
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set ends {}
+  set delay_pins {}
+  set others {}
+  foreach end [find_timing_paths -path_delay min -scenes [scene_names] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {[dict exists $ends $name]} {
+      set slack [expr {min($slack, [dict get $ends $name])}]
+    }
+    dict set ends $name $slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [delay_buffer_pin $iterm]} {
+      dict set delay_pins $name $slack
+    } else {
+      dict set others $name $slack
+    }
+  }
+  puts [format "eco: %d flop and SRAM inputs under %.1f ps of hold on the extraction, %d other endpoints" \
+    [dict size $delay_pins] $margin [dict size $others]]
+
+  set hold_report [open_report 9_eco_hold.txt]
+  puts $hold_report [format "%-12s %12s %12s" scene setup hold]
+  dict for {scene figure} $after {
+    puts $hold_report [format "%-12s %12.1f %12.1f" $scene [lindex $figure 0] [lindex $figure 2]]
+  }
+  puts $hold_report "Slack in ps on the extraction after the first route, before the hold repair."
+  puts $hold_report ""
+  set hold_line [format "hold on the extraction: no flop or SRAM input under %.1f ps" $margin]
+
+  if {[dict size $delay_pins]} {
+    # Routed wires
+    # This session still holds the database that the route started from,
+    # without the new wires. Every signal wire of 9_eco.odb that differs is
+    # copied in and checked entry by entry, so that only the nets that the
+    # buffers touch are routed again.
+    proc wire_data {wire} {
+      set data {}
+      for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+      }
+      return $data
+    }
+
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $::env(RESULTS_DIR)/9_eco.odb
+    set tech [ord::get_db_tech]
+    set routed_decoder [odb::dbWireDecoder]
+    set copied 0
+    foreach routed_net [[[$routed_db getChip] getBlock] getNets] {
+      set net [$block findNet [$routed_net getName]]
+      set routed_wire [$routed_net getWire]
+      if {[$routed_net isSpecial] || $routed_wire eq "NULL"
+          || ([$net getWire] ne "NULL" && [wire_data [$net getWire]] eq [wire_data $routed_wire])} {
+        continue
+      }
+      set records {}
+      foreach record [wire_records $routed_net $routed_decoder] {
+        set layer [$tech findLayer [[dict get $record layer] getName]]
+        dict set record layer $layer
+        if {[dict get $record rule] ne "NULL"} {
+          set rule [[dict get $record rule] getNonDefaultRule]
+          dict set record rule [[$block findNonDefaultRule [$rule getName]] getLayerRule $layer]
+        }
+        if {[dict exists $record via]} {
+          dict set record via [$tech findVia [[dict get $record via] getName]]
+        }
+        lappend records $record
+      }
+      write_wire_records $net $records
+      if {[wire_data [$net getWire]] ne [wire_data $routed_wire]} {
+        error "the copied wire of [$net getName] differs from 9_eco.odb"
+      }
+      incr copied
+    }
+    odb::dbDatabase_destroy $routed_db
+    puts "eco: $copied routed wires copied from 9_eco.odb"
+
+    # Delay buffers
+    # A BUFx2 at the pin adds
+    # about 11 ps at FF, and each pin gets one for every 8 ps that it lacks
+    # to leave room for the wires that the next route moves. The names are
+    # hold<N>, as the resizer's, so that they count as hold buffers.
+    take_snapshot
+    set added {}
+    dict for {name slack} $delay_pins {
+      set count [expr {max(1, int(ceil(($margin - $slack) / 8.0)))}]
+      puts $hold_report [format "buffered  %-60s %6.1f ps, %d buffers" $name $slack $count]
+      set pin [get_pins $name]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
+          -buffer_name hold -net_name hold_net]
+        lappend added [sta::sta_to_db_inst $buffer]
+      }
+    }
+    legalize_new_cells $added
+
+    # Global and detailed route
+    # A net that only lost its wire gets no guide from an incremental global
+    # route, so the global route covers every net; the route session keeps
+    # guides only for the nets without wires.
+    set first_rerouted $rerouted
+    clear_wires $added $::env(ECO_JOIN_CUT_WIRES)
+    global_route -congestion_report_file $reports/9_eco_hold_congestion.rpt
+    set hold_attempts [route_written $::env(RESULTS_DIR)/9_eco.odb hold_route]
+    set hold_line [format "hold on the extraction: %d flop and SRAM inputs under %.1f ps, %d delay buffers,\
+      %d nets routed again, %d cut wires joined, %d route attempts" [dict size $delay_pins] $margin \
+      [llength $added] [llength $rerouted] [dict get $counts joined] $hold_attempts]
+    set rerouted [concat $first_rerouted $rerouted]
+    incr attempts $hold_attempts
+    puts [format "eco: hold repaired and routed in %d s" [elapsed]]
+
+    # Timing after the hold repair
+    extract $::env(RESULTS_DIR)/9_eco.odb
+    foreach scene [scene_names] {
+      read_spef -name $scene $spef
+    }
+    file delete $spef
+    set after [scene_figures]
+    set slew_after [slew_violations]
+  }
+  # Endpoints left
+  dict for {name slack} $others {
+    puts $hold_report [format "left      %-60s %6.1f ps" $name $slack]
+  }
+  puts $hold_report $hold_line
+  close $hold_report
+}
+
 # Added cells and their area
 set hold_count 0
 set hold_area 0.0
@@ -456,6 +637,12 @@ puts $summary [format "cells new or changed: %d, nets rerouted: %d" [dict size $
 puts $summary "detailed route attempts: $attempts, violations: 0"
 if {$full_route} {
   puts $summary "the incremental route did not converge: every net was routed again from its guides"
+}
+if {$::env(ECO_JOIN_CUT_WIRES)} {
+  puts $summary "kept wires cut inside their own pins before the first route: $joined joined, $cut routed again"
+}
+if {$::env(ECO_HOLD_ON_EXTRACTION)} {
+  puts $summary $hold_line
 }
 puts $summary [format "run time: %d s" [elapsed]]
 close $summary

@@ -54,6 +54,17 @@ export GRT_REPAIR_HOLD ?= 1
 export ECO_HOLD_MARGIN_PS ?= 5
 # 0 only times and reports, and passes the routed database on unchanged
 export ECO_REPAIR ?= 1
+# The 1.25 GHz grade repairs hold on the extraction of its routed block and
+# joins kept wires cut inside their own pins before each route. Releases 1.0
+# and 1.1 keep the stage as it was signed off, with hold repaired on
+# placement estimates.
+ifeq ($(SPEED_GRADE),1250mhz)
+export ECO_HOLD_ON_EXTRACTION ?= 1
+export ECO_JOIN_CUT_WIRES ?= 1
+else
+export ECO_HOLD_ON_EXTRACTION ?= 0
+export ECO_JOIN_CUT_WIRES ?= 0
+endif
 
 # Detailed route
 export DRT_END_ITERATION ?= 64
@@ -74,7 +85,7 @@ GROUTE_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER
 ROUTE_SETTINGS := @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER @DRT_END_ITERATION @NUM_THREADS
 ECO_SETTINGS := @CLOCK_PERIOD_PS @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @DRT_END_ITERATION @NUM_THREADS @REPAIR_SLEW_MARGIN_PCT @SETUP_SLACK_MARGIN_PS \
-  @ECO_HOLD_MARGIN_PS @ECO_REPAIR @HOLD_BUFFER_MAX_PCT
+  @ECO_HOLD_MARGIN_PS @ECO_REPAIR @ECO_HOLD_ON_EXTRACTION @ECO_JOIN_CUT_WIRES @HOLD_BUFFER_MAX_PCT
 FINISH_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @FILL_CELLS
 
 .PHONY: cts groute route eco finish gds clock_report
@@ -98,6 +109,7 @@ route: groute
 # incremental route
 eco: route
 	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl flow/eco_route.tcl \
+	  flow/eco_wires.tcl \
 	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) flow/11_eco.tcl
 

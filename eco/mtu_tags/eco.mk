@@ -36,19 +36,19 @@ eco_cones: eco_synth
 eco_patch: eco_cones finish
 	@$(ECO_ENV) ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_RESULTS)/cones.tcl \
 	  $(STAGE) 9_patch $(ECO_RESULTS)/9_patch.odb $(RESULTS_DIR)/stamps/10_finish $(ECO_RESULTS)/cones.tcl \
-	  $(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl flow/eco_route.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  $(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl flow/eco_wires.tcl flow/eco_route.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) $(ECO_DIR)/eco.tcl
 
 eco_hold: eco_patch
 	@$(ECO_ENV) $(STAGE) 9_route $(ECO_RESULTS)/9_route.odb $(ECO_RESULTS)/stamps/9_patch $(ECO_DIR)/hold.tcl \
-	  $(ECO_DIR)/route.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc \
+	  $(ECO_DIR)/route.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc \
 	  $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) $(ECO_DIR)/hold.tcl
 
 # The 1.0 ECO stage, finish and GDS on the patched database
 eco_repair: eco_hold
 	@$(ECO_ENV) $(STAGE) 9_eco $(ECO_RESULTS)/9_eco.odb $(ECO_RESULTS)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl \
-	  flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc \
+	  flow/eco_wires.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc \
 	  $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
 	  $(OPENROAD) flow/11_eco.tcl
 
