@@ -79,6 +79,42 @@ at SS, through the coupling of the new wires. The pipe's floorplan, pin
 assignment and clock spine therefore stay as they are. The figures of each
 release are in ``runs/`` (``runs/release_1_0.rst``, ``runs/eco_mtu_tags.rst``).
 
+Release 2.0, the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the block for the chip's 1.25 GHz grade: release 1.1's
+function with ``core_clk`` at 0.8 ns, implemented again from synthesis.
+``make views_1250mhz`` writes its views into ``build/views_1250mhz/`` from
+``build/eif_1250mhz/6_final.odb``, with the same files and checks as above.
+
+What stays the same: the outline (die 239.274 x 150.930 um), every pin's
+edge, order, layer, place and width (``views/pin_order.csv``), the supply
+pins on M8 and M9, the routing layers, the clock pin at the southwest corner
+and the reset lengths. The LEF is 1.0's but for its comment line. Sign-off
+holds the grade's ports, pins, pin order and outline to release 1.0's
+routed database, so the grade takes 1.0's place in the pipe without a change
+of the pipe's floorplan or pin assignment. The core clock's insertion delay
+is close to 1.0's, so the clock spine need not change: in run H1 it is 258.0
+to 316.4 ps at SS and 179.0 to 218.1 ps at FF, with 58.4 and 39.1 ps of
+skew (``runs/clock_report_2_0.txt``), against 268.4 to 323.7 ps and
+185.9 to 224.7 ps in release 1.1.
+
+What the pipe must take again: the netlist, the GDS, both SPEF files, both
+Liberty models and the four SDC files. The models and the SDC are timed at
+0.8 ns, and the SDC carries the grade's port budgets as numbers: 320 ps on
+the west edge, 400 ps on the east edge and 200 ps on the south edge's
+functional ports, counted from the mean clock arrival at the registers, and
+a crossing bound of 0.8 ns. The AHB-Lite, interrupt and scan shift budgets
+are unchanged. The pipe's own budgets for the next-hop stage and the rewrite
+block must keep the same shares of its period.
+
+Power rises with the clock. Run H1 draws 114.3 mW at TT on the workload (an
+estimate, since the SRAM views are typical only), against 92.4 mW for
+release 1.1, with the specification's SRAM powers at full read rate of
+1.5 mW per 256x64 macro and 3.0 mW per 256x128 or 64x256 macro. The
+block's own static drop is given in ``runs/grade_1250mhz.rst`` and the
+README, and the chip's grid must leave room for it within the 3% per rail.
+
 Checks
 ~~~~~~
 

@@ -40,8 +40,10 @@ Stage           Script                      Work
 
 Each is a stage of make with a content stamp, like the 1.0 stages. The
 routing procedures of ``9_patch`` and ``9_route`` are in
-``eco/mtu_tags/route.tcl``. Their test for kept M1 and M2 wires over new
-cells repeats the 1.0 ECO stage's, which stays as it is.
+``eco/mtu_tags/route.tcl`` and in ``flow/eco_wires.tcl``, which it sources
+and which the ECO stage of the 1.25 GHz grade shares. Their test for kept M1
+and M2 wires over new cells repeats the 1.0 ECO stage's, which stays as it
+is.
 
 The cones
 ---------

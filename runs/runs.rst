@@ -45,6 +45,15 @@ E0     3ee09ba (13)  2        ECO, stopped        +122.5    0         -23.1     
 E1     a4d9ef5 (13)  2        ECO, failed         +122.5    0         +5.1         0         0        1.1, 218 nets unrouted (14)       eco_mtu_tags.rst
 E2     4b67c1f (13)  2        ECO sign-off        +140.6    0         +5.1         0         0        1.1, 145 cells added, record run  eco_mtu_tags.rst
 F11    b824c94 (15)  2        sign-off, both      +140.6    0         +5.1         0         0        1.0 and 1.1 in one make signoff   eco_mtu_tags.rst
+F12    dbfd5dd (16)  2        sign-off, both      +140.6    0         +5.1         0         0        fresh clone, 62 minutes           release_2_0.rst
+V1     9594c5f (17)  2        global route        +165.9    0         +10.0 (2)    0         n/a      1.0 rebuilt, equal to F10         release_2_0.rst
+H1-P   9594c5f (18)  2        placement, 0.8 ns   +71.4     0         -5.2 ideal   n/a       n/a      18,479 um2, 54%                   grade_1250mhz.rst
+H1-C   9594c5f (18)  2        clock tree, 0.8 ns  +40.1     0         +9.3 (2)     n/a       n/a      149 tree cells, hold 4.59%        grade_1250mhz.rst
+H1-G   9594c5f (18)  2        global route        +43.3     0         +0.8 (2)     0         n/a      410,138 um of wire                grade_1250mhz.rst
+H1-D   9594c5f (18)  2        detailed route      n/a       n/a       n/a          0         0        24 minutes, four passes           grade_1250mhz.rst
+H1-E   74c61b4 (18)  2        ECO stage           +62.2     0         -7.2, +4.4   0         0        130 delay buffers, two routes     grade_1250mhz.rst
+H1-F   74c61b4 (18)  2        sign-off, 0.8 ns    +62.2     0         +4.4         0         0        114.3 mW, record run              grade_1250mhz.rst
+B5     4c91271       2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      19 minutes, all pass              release_2_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -105,3 +114,21 @@ over both modes, before its repair.
 (15) F11 is one ``make signoff NUM_THREADS=8`` in the same clone at
 ``b824c94``, with every stage of 1.0 and of the ECO up to date: the 1.0
 sign-off, its clock report and checks, then the ECO's. Slack is 1.1's.
+
+(16) F12 is ``make signoff NUM_THREADS=8`` in a fresh clone of ``dbfd5dd``
+with an empty build folder: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29),
+the lock check not applicable outside the project's own checkout, every
+figure equal to F8's and E2's, 62 minutes in all. Its logs are not kept
+here.
+
+(17) V1 rebuilt release 1.0 from scan swap to global route at ``9594c5f``,
+whose constraints take the core period from the flow's settings, in a
+separate build folder. ``2_scan_swap`` to ``8_groute`` are equal to F10's
+databases byte for byte. Its slack is the global-route stage's.
+
+(18) H1 is the 1.25 GHz grade, ``SPEED_GRADE=1250mhz``, in
+``build/eif_1250mhz``: synthesis to detailed route at ``9594c5f`` and the ECO
+stage, finish and sign-off at ``74c61b4``, whose earlier stages are up to
+date. Slack through global route is the flow's (``constraints/eif_flow.sdc``
+at 0.8 ns), from the ECO stage on it is extracted, and hold is at FF. The
+ECO stage's hold is before and after its repair.

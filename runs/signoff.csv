@@ -15,6 +15,22 @@ eif,setup_slack_ns,0.188828
 eif,synth_cells,20752
 eif,timed_endpoints,33459
 eif,wire_length_um,354419
+eif_1250mhz,bench_latency_cycles,11
+eif_1250mhz,bench_throughput_pct,100
+eif_1250mhz,cell_area_um2,4475.83
+eif_1250mhz,core_area_um2,34446.6
+eif_1250mhz,die_area_um2,36113.6
+eif_1250mhz,excepted_endpoints,6982
+eif_1250mhz,exceptions,15
+eif_1250mhz,hold_slack_ns,0.004406
+eif_1250mhz,max_delays_ns,0.8
+eif_1250mhz,multicycles,4
+eif_1250mhz,period_ns,0.8
+eif_1250mhz,power_mw,114.308
+eif_1250mhz,setup_slack_ns,0.062174
+eif_1250mhz,synth_cells,20715
+eif_1250mhz,timed_endpoints,33403
+eif_1250mhz,wire_length_um,355469
 eif_mtu_tags,bench_latency_cycles,11
 eif_mtu_tags,bench_throughput_pct,100
 eif_mtu_tags,cell_area_um2,4508.41

@@ -6,14 +6,16 @@ accepts one 96-bit descriptor per cycle, walks the chain VRF interface, VLAN
 sub-interface, LAG and port in its own copy of the four tables, merges their
 attributes, flags MTU and parity errors, and delivers the result 11 cycles
 later. Software writes and reads the tables through a 32-bit AHB-Lite slave on
-a 400 MHz fabric clock. The block is one flat ASAP7 block at 1.0 GHz with 16
-SRAM macros, its core clock entering at the southwest corner.
+a 400 MHz fabric clock. The block is one flat ASAP7 block with 16 SRAM
+macros, its core clock entering at the southwest corner, at 1.0 GHz
+(releases 1.0 and 1.1) and at 1.25 GHz for the chip's faster grade
+(release 2.0).
 
-![Layout of release 1.1, two lanes](runs/final_mtu_tags_e2.png)
+![Layout of release 2.0, the 1.25 GHz grade](runs/final_1250mhz_h1.png)
 
-The picture is the routed block of release 1.1, run E2 (blue: SRAM macros,
-green: cell density, orange: clock gates and clock buffers, magenta: the
-cells that the ECO added, red: pins). Release 1.0's is
+The picture is the routed block of release 2.0, run H1 (blue: SRAM macros,
+green: cell density, orange: clock gates and clock buffers, red: pins).
+Release 1.1's is `runs/final_mtu_tags_e2.png` and release 1.0's
 `runs/final_lanes2_f8.png`.
 
 ## Releases
@@ -22,6 +24,7 @@ cells that the ECO added, red: pins). Release 1.0's is
 |---|---|---|---|
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
+| 2.0 | `RELEASE_2_0` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
 
 ## Status
 
