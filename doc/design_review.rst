@@ -145,22 +145,22 @@ grade, worked each case from the kit's Liberty tables and the release 1.1
 figures that the section quotes, and set the severity. Most rows are faults
 of the section's budget, where a term was missing or wrong, and the fix is
 the corrected section. The last column names the run that measures the case
-on the grade (runs H1 to H4, ``runs/grade_1250mhz.rst``).
+on the grade (run H1 and its stages, ``runs/grade_1250mhz.rst``).
 
 ====  =========  ====================================================  =======================================================  ===========================================
 Case  Severity   Failing case                                          Fix                                                      Covered by
 ====  =========  ====================================================  =======================================================  ===========================================
 G1    serious    The stage clock gate enable row left 330 ps, while    The row is rebuilt from the measured path: the gate's    placed, global-route and sign-off timing
-                 release 1.1 measures +6.5 ps on the path. The ICG's   setup of about 60 ps, and the launch from the latest     of every stage gate enable (H1 global
-                 enable setup at SS is 52 to 60 ps, not 30, and the    leaf against the gate's earlier clock with 5% OCV. The   route: +82.7 ps at
-                 launch flop's skew and OCV against the gate's clock   fallback is named: SLVT cells on the enable cone, then   ``stage_gate[11]`` of lane 1)
-                 were left out. A slower gate clock takes the last     the enable taken from the stage registers one cycle
+                 release 1.1 measures +6.5 ps on the path. The ICG's   setup of about 60 ps, and the launch from the latest     of every stage gate enable (H1: +82.7 ps
+                 enable setup at SS is 52 to 60 ps, not 30, and the    leaf against the gate's earlier clock with 5% OCV. The   at global route, +138.3 ps extracted,
+                 launch flop's skew and OCV against the gate's clock   fallback is named: SLVT cells on the enable cone, then   the reset term of lane 1's
+                 were left out. A slower gate clock takes the last     the enable taken from the stage registers one cycle      ``stage_gate[11]``)
                  6.5 ps.                                               earlier, both within 11 cycles.
 G2    minor      An earlier gate clock of 130 ps needs a gate delay    The figure was wrong. A stage gate copy is a leaf        clock report, slew at every register at
-                 that would break the 60 ps clock slew at TT.          driver, so its clock pin sees the level-1 output and     TT, SS and FF
-                                                                       its delay buffer, about 20 to 40 ps before its
-                                                                       registers at SS. The section gives the measured
-                                                                       offset.
+                 that would break the 60 ps clock slew at TT.          driver on a level-1 output. In run H1 its clock          TT, SS and FF (H1: 38.1 ps at TT)
+                                                                       arrives at 217.4 ps at SS against 269.0 ps at the
+                                                                       launching register, about 50 ps earlier, and the
+                                                                       section gives that offset.
 G3    minor      The west input row treated a gate enable endpoint     Gate and flop endpoints have rows of their own.          sign-off setup, ``in_valid`` to the stage
                  like a flop, without the gate's earlier clock and                                                              0 gate (H1 global route: +125.1 ps)
                  its setup.

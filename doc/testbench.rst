@@ -12,8 +12,11 @@ How the bench works
 
 We generate ``core_clk`` from ``+period_ns`` (1.0 ns by default) and
 ``fabric_clk`` at 2.5 ns, started 0.37 ns late plus 10 ps per unit of the
-seed's last digit, so the two clocks never share an edge. ``scan_en``,
-``test_mode`` and ``scan_in`` are held at 0 in every run but ``scan_hold``.
+seed's last digit, so the two clocks never share an edge. The 1.25 GHz
+grade runs release 1.1's patched bench with ``+period_ns=0.8`` on every run
+(``grades/1250mhz/design.json``), so the crossings are exercised at a clock
+ratio of 3.125 to 1. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
+0 in every run but ``scan_hold``.
 
 The core side runs at the falling edge of ``core_clk``, where every output is
 settled. At each falling edge the bench:

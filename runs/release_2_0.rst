@@ -1,0 +1,53 @@
+Release 2.0 and the rebuild of all three releases
+=================================================
+
+Release 2.0 is the 1.25 GHz grade of release 1.1, run H1
+(``runs/grade_1250mhz.rst``). The flow scripts of release 1.0 take the
+grade's settings by ``SPEED_GRADE``, so the constraints, the stage settings
+and the ECO stage changed for the grade, and every 1.0 and 1.1 stage reruns
+once on a new checkout. This record shows that they still give release
+1.0's and 1.1's databases, and gives the duration of a whole ``make
+signoff`` with the grade added.
+
+Before the grade
+----------------
+
+Run F12 is ``make signoff NUM_THREADS=8`` in a fresh clone of ``dbfd5dd``
+with an empty build folder, the last commit of release 1.1. It gave SIGNOFF
+PASS for 1.0 (28 checks) and for 1.1 (29 checks), the lock check not
+applicable outside the project's checkout, and the clock report and every
+project check passed on both databases, with every figure equal to the
+README's. It took 62 minutes: 30 for 1.0's stages to GDS (detailed route 11,
+ECO stage 12), 10 for the ECO's stages, and 22 for both sign-offs, clock
+reports and checks. Its logs are not kept here.
+
+Release 1.0 with the new constraints
+------------------------------------
+
+The constraint files now take the core period from ``CLOCK_PERIOD_PS`` and
+derive the port budgets and the crossing bound from it (40%, 50%, 25% and
+100% of the period), and the placement, tree, global-route, ECO and finish
+stages count that setting in their stamps. At 1000 ps the files give the
+same constraints as before. Run V1 rebuilt release 1.0 at ``9594c5f`` from
+scan swap to global route in a build folder of its own, and
+``2_scan_swap.odb`` to ``8_groute.odb`` are equal byte for byte to F10's,
+which F9 and F8 also give.
+
+CI
+--
+
+Run B5 is ``.ci/run`` with an empty HOME in a fresh clone of ``4c91271``
+with an empty build folder. It passed in 1,134 s (19 minutes), with other
+runs on the machine. The grade's placement took 6 minutes of that, the
+mutants of 1.0 and of the grade 156 and 174 s. 1.1's mutants and coverage
+are no longer run in CI, since the grade's run the same RTL and bench, and
+1.0 is no longer placed in CI, since the grade runs every flow script
+through placement.
+
+The rebuild of all three
+------------------------
+
+Run F13 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``c1c53d0`` with an empty build folder, from 23:59 on 2026-12-26. The two
+jobs build release 1.0 and its 1.1 ECO in one chain and the grade in the
+other, so that two 8-thread stages ran side by side most of the time.

@@ -45,43 +45,56 @@ stage up to date, then gave SIGNOFF PASS for 1.0 (29 checks) and for 1.1
 (30 checks, record included), and the clock report and every project check
 passed on both databases. The ECO added 145 cells, removed 75 and moved or
 resized none (`runs/eco_mtu_tags.rst`, worst paths in
-`runs/worst_paths_1_1.txt`). `signoff/pending` is empty.
+`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, is empty.
+
+Release 2.0 is **signed off**: run H1, the grade's first full pass from
+synthesis at 0.8 ns, passed every check of `signoff run
+signoff/eif_1250mhz.toml` but the record, which had no row yet, and the
+record run on the same database gave SIGNOFF PASS and wrote the rows
+(`runs/grade_1250mhz.rst`, worst paths in `runs/worst_paths_2_0.txt`). The
+clock report and every project check pass on its database, and its views
+(`make views_1250mhz`) were written and read back: the LEF and the pin order
+equal 1.0's, the shipped SDC within 0.001 ps of the project's constraints.
+No RTL change was needed. The clean-checkout run of all three is F13
+(`runs/release_2_0.rst`).
 
 RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
 the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
-Release 1.1 changes the RTL only through `eco/mtu_tags/rtl.patch`. The
-outline is fixed: core 234.954 x 146.610 um, die 239.274 x 150.930 um.
+Release 1.1 changes the RTL only through `eco/mtu_tags/rtl.patch`, and
+release 2.0 has no RTL change of its own. The outline is fixed: core
+234.954 x 146.610 um, die 239.274 x 150.930 um.
 
-| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 |
-|---|---|---|---|
-| Throughput per lane | 100% less one cycle per table write | 100% | 100% |
-| Latency | at most 13 cycles | 11 cycles | 11 cycles |
-| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | met, worst +140.6 ps (the new compare) |
-| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +5.1 ps at FF |
-| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | 268.4 to 323.7 ps at SS, 185.9 to 224.7 ps at FF |
-| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | 55.3 ps at SS, 38.7 ps at FF |
-| Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | the same |
-| Port registers from the mean arrival | at most 50 ps | 17.7 ps | 17.9 ps |
-| Slew, capacitance, fanout | Liberty limits | no violation | no violation |
-| Hold buffers | under 10% of standard-cell area | 4.76% | 4.75% |
-| SLVT cells | at most 32% | 3.26% | 3.25% |
-| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | 92.4 mW (estimate) |
-| Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | 0.82% VDD (5.7 mV), 0.76% VSS |
-| Routing | no violation, no open or short | 0 router violations, routing check passes | the same |
-| LVS | clean | passes | passes |
-| DRC | no class beyond a stock block's | passes | passes |
-| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | the same |
-| Four-state reset, RTL and final netlist | no control output X | pass | pass, patched RTL |
-| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | unchanged, 55.3% |
-| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | 20,715 synthesized, 27,222 placed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% |
-| Coverage | 90% of lines and branches | 100% of lines and branches | 100% |
-| ECO size (the change's own goals) | at most 160 added, 126 removed, 580 nets rerouted | - | 145, 75, 479 |
+| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 |
+|---|---|---|---|---|
+| Throughput per lane | 100% less one cycle per table write | 100% | 100% | 100% |
+| Latency | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | met, worst +140.6 ps (the new compare) | met at 0.8 ns, worst +62.2 ps (port parity in M1) |
+| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +5.1 ps at FF | met, worst +4.4 ps at FF |
+| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | 268.4 to 323.7 ps at SS, 185.9 to 224.7 ps at FF | 258.0 to 316.4 ps at SS, 179.0 to 218.1 ps at FF |
+| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | 55.3 ps at SS, 38.7 ps at FF | 58.4 ps at SS, 39.1 ps at FF |
+| Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | the same | core_clk 38.1 ps, fabric_clk 29.1 ps |
+| Port registers from the mean arrival | at most 50 ps | 17.7 ps | 17.9 ps | 22.2 ps (sign-off's bar at 0.8 ns: 40 ps) |
+| Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation |
+| Hold buffers | under 10% of standard-cell area | 4.76% | 4.75% | 5.04% |
+| SLVT cells | at most 32% | 3.26% | 3.25% | 3.21% |
+| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | 92.4 mW (estimate) | 114.3 mW, 86.5 mW in the SRAMs (estimate) |
+| Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | 0.82% VDD (5.7 mV), 0.76% VSS | 1.00% VDD (7.0 mV), 0.92% VSS |
+| Routing | no violation, no open or short | 0 router violations, routing check passes | the same | the same |
+| LVS | clean | passes | passes | passes |
+| DRC | no class beyond a stock block's | passes | passes | passes |
+| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | the same | 12 chains, 6,868 flops, pass |
+| Four-state reset, RTL and final netlist | no control output X | pass | pass, patched RTL | pass, patched RTL |
+| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | unchanged, 55.3% | release 1.0's, 55.2% |
+| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | 20,715 synthesized, 27,222 placed | 20,715 synthesized, 26,928 placed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 85% (at 0.8 ns) |
+| Coverage | 90% of lines and branches | 100% of lines and branches | 100% | 100% |
+| ECO size (the change's own goals) | at most 160 added, 126 removed, 580 nets rerouted | - | 145, 75, 479 | - (a new implementation; ports, pins, pin order and outline frozen to 1.0's) |
 
 Clock figures are the clock report's (`scripts/clock_report.tcl`,
-extracted, committed as `runs/clock_report.txt` for 1.0 and
-`runs/clock_report_1_1.txt` for 1.1); the command gives 37.9 ps of skew for
-both. Runs are listed in [runs/runs.rst](runs/runs.rst).
+extracted, committed as `runs/clock_report.txt` for 1.0,
+`runs/clock_report_1_1.txt` for 1.1 and `runs/clock_report_2_0.txt` for
+2.0); the command gives 37.9 ps of skew for 1.0 and 1.1 and 47.8 ps for
+2.0. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
@@ -127,17 +140,46 @@ Closed:
 - Views of 1.1, written by the step that `make views` runs on E2's
   database: every view read back, the pin order and the LEF equal to 1.0's,
   the shipped SDC within 0.001 ps of the project's constraints.
+- Release 2.0, the 1.25 GHz grade (`grades/1250mhz/`,
+  `runs/grade_1250mhz.rst`): the grade's section of the specification and
+  its review (`doc/design_review.rst`, fourth section), the constraints
+  taking the core period from the flow's settings with the port budgets as
+  shares of it, and one full pass from synthesis with the 1.0 flow that
+  signed off without an RTL change. Its ECO stage judges and repairs hold on
+  the extraction of the routed block and joins kept wires cut inside their
+  own pins, the two weaknesses that the 1.0 stage keeps. `make` still
+  rebuilds release 1.0 bit for bit: run V1 rebuilt it through global route
+  with the new constraints, and F13 rebuilds all three releases from a clean
+  checkout (`runs/release_2_0.rst`).
+- Views of 2.0 from H1's database (`make views_1250mhz`): every view read
+  back, the pin order equal to `views/pin_order.csv`, the LEF equal to 1.0's
+  and 1.1's but for its comment line, Liberty at SS and FF at 0.8 ns, and
+  the shipped SDC within 0.001 ps of the project's constraints in both modes
+  at SS and FF.
 
 Open:
 
-- The 1.0 ECO stage (`flow/11_eco.tcl`) repairs hold on placement
-  estimates after its slew repair. In a trial of the 1.1 ECO it timed hold
-  at -23.1 ps at FF and found nothing to repair. 1.1 therefore judges hold on
-  the extraction in a stage of its own (`eco/mtu_tags/hold.tcl`); the 1.0
-  stage is frozen with release 1.0 and still has the weakness.
-- The 1.0 ECO stage still routes the scan enable net again once when it
-  repairs (DRT-1231, about 8 minutes), since the join is in the 1.1 ECO's
-  scripts only.
+- With its release settings, the ECO stage (`flow/11_eco.tcl`) repairs
+  hold on placement estimates after its slew repair. In a trial of the 1.1
+  ECO it timed hold at -23.1 ps at FF and found nothing to repair. 1.1
+  therefore judges hold on the extraction in a stage of its own
+  (`eco/mtu_tags/hold.tcl`), and the 2.0 grade in the same stage with
+  `ECO_HOLD_ON_EXTRACTION=1`. Releases 1.0 and 1.1 keep the stage as they
+  signed off, so they keep the weakness.
+- With the same settings the stage still routes the scan enable net of 1.0
+  again once when it repairs (DRT-1231, about 8 minutes), since only the
+  1.1 ECO's scripts and the grade (`ECO_JOIN_CUT_WIRES=1`) join such wires.
+- The grade's ECO stage repairs slew in its first round on placement
+  estimates, which in H1 found 5 nets over their limit that the extraction
+  does not have. That cost one route of 23 nets (14 minutes) and no slack.
+- At 0.8 ns sign-off's mutants catch 85% of the control draw, against 90%
+  for 1.1 at 1.0 ns. Besides the five gating mutants that `tests/gating/`
+  catches, mutant 105 of the draw survives: `u_sync_error_valid.q` inverted
+  as the load condition of the fabric's error capture word. The errors run
+  catches it at 1.0 ns and not at 0.8 ns. Read from the RTL, the mutant
+  changes the word only while a clear or a new error is crossing to the
+  fabric, which the interface leaves open (within 8 fabric cycles). The
+  bench is locked for the grade, so no test was added for it.
 - The slowest input slew of 1.1 is at a new cone gate, 293 ps against the
   320 ps limit at SS, on the long net from lane 1's length register.
 
@@ -162,16 +204,23 @@ here.
 | `make eco_mtu_tags_signoff` | the ECO, `signoff run signoff/eif_mtu_tags.toml`, its clock report and the project's checks |
 | `make gating` | the clock gating bench on the RTL of 1.0 and of the ECO (`make gating_mutants` on five faulty copies) |
 | `make ci` | the test command (below) |
-| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, then the ECO and its sign-off, each with the clock report and the project's checks |
+| `make grade_1250mhz` | release 2.0, the 1.25 GHz grade, from synthesis to GDS in `build/eif_1250mhz/` (`make grade_1250mhz_place` through placement) |
+| `make grade_1250mhz_signoff` | the grade, `signoff run signoff/eif_1250mhz.toml`, its clock report and the project's checks |
+| `make views_1250mhz` | the hand-off views of release 2.0 in `build/views_1250mhz/`, each read back |
+| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, the ECO and its sign-off, and the grade and its sign-off, each with the clock report and the project's checks (`make -j2 signoff` builds the grade beside 1.0) |
 | `make LANES=3 place` | the three-lane variant, in `build/eif_lanes3/` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
---only lock,design,bench,mutants,coverage` on release 1.0 and on the ECO's
-patched copy, the clock gating bench and its faulty copies, the flow through
+--only lock,design,bench` on release 1.0, on the ECO's patched copy and on
+the grade, with mutants and coverage on 1.0 and on the grade, whose RTL and
+bench are the ECO's; the clock gating bench and its faulty copies; `signoff
+run --early` on 1.0's synthesized netlist; and the grade's flow through
 placement, the floorplan and scan check with its bad-input cases, and
-`signoff run --early` on the placed database. `.ci/run` with an empty HOME
-passed in 19 minutes in a fresh clone of `23d20cc`. `build/` may be a link to a cache folder and is
-not committed. A stage reruns when the content of its input files or its own
+`signoff run --early` on the grade's placed database. Release 1.0 shares
+every flow script with the grade, so only the grade is placed in CI.
+`.ci/run` with an empty HOME passed in 19 minutes in a fresh clone of
+`4c91271` (run B5). `build/` may be a link to a cache folder and is not
+committed. A stage reruns when the content of its input files or its own
 settings change.
 
 ## Layout of the repository
@@ -180,12 +229,13 @@ settings change.
 |---|---|
 | `rtl/` | the design, one module per file |
 | `sram/` | overwrite models of the three SRAM macros |
-| `model/`, `tb/` | reference model and testbench |
+| `model/`, `tb/` | reference model, testbench and the pending list |
 | `constraints/` | SDC for the functional and shift modes, and the flow's own |
 | `flow/` | one Tcl script per stage, settings and make fragments |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, pending items |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 2.0, and locked limits |
 | `eco/` | the ECOs on the released database: patches, scripts, make fragment |
+| `grades/` | the 1.25 GHz grade: its design description and make fragment |
 | `doc/` | specification, interface, design review, testbench, integration notes |
 | `runs/` | run table, run records, layout pictures |
 | `views/` | the committed pin order |
