@@ -58,12 +58,14 @@ export ECO_REPAIR ?= 1
 # joins kept wires cut inside their own pins before each route. Releases 1.0
 # and 1.1 keep the stage as it was signed off, with hold repaired on
 # placement estimates.
+# They are set here and not taken from the environment, because the grade's
+# make runs below one for release 1.0 that exports its own values.
 ifeq ($(SPEED_GRADE),1250mhz)
-export ECO_HOLD_ON_EXTRACTION ?= 1
-export ECO_JOIN_CUT_WIRES ?= 1
+export ECO_HOLD_ON_EXTRACTION = 1
+export ECO_JOIN_CUT_WIRES = 1
 else
-export ECO_HOLD_ON_EXTRACTION ?= 0
-export ECO_JOIN_CUT_WIRES ?= 0
+export ECO_HOLD_ON_EXTRACTION = 0
+export ECO_JOIN_CUT_WIRES = 0
 endif
 
 # Detailed route

@@ -24,7 +24,7 @@ Release 1.1's is `runs/final_mtu_tags_e2.png` and release 1.0's
 |---|---|---|---|
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
-| 2.0 | `RELEASE_2_0` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
+| 2.0 | `c1c53d0` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
 
 ## Status
 
@@ -169,6 +169,13 @@ Open:
 - With the same settings the stage still routes the scan enable net of 1.0
   again once when it repairs (DRT-1231, about 8 minutes), since only the
   1.1 ECO's scripts and the grade (`ECO_JOIN_CUT_WIRES=1`) join such wires.
+- The ECO stage's first round routes only the nets that keep their guides
+  or lose their wire on a database with guides. On a database written by an
+  earlier ECO, which keeps guides on few nets, a trial at 0.8 ns on 1.1's
+  routed block left 6 nets without a wire. The route stage's databases,
+  which 1.0 and 2.0 start from, have guides on every net, and the grade's
+  hold round routes every net globally, so no release is affected, and the
+  sign-off routing check finds no open.
 - The grade's ECO stage repairs slew in its first round on placement
   estimates, which in H1 found 5 nets over their limit that the extraction
   does not have. That cost one route of 23 nets (14 minutes) and no slack.
