@@ -47,7 +47,24 @@ through placement.
 The rebuild of all three
 ------------------------
 
-Run F13 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+Run F13 was ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
 ``c1c53d0`` with an empty build folder, from 23:59 on 2026-12-26. The two
 jobs build release 1.0 and its 1.1 ECO in one chain and the grade in the
-other, so that two 8-thread stages ran side by side most of the time.
+other, so that two 8-thread stages run side by side. Release 1.0's
+``1_synth.v`` to ``6_final.odb`` came out equal byte for byte to F10's, and
+so did the grade's databases through ``9_route.odb`` to H1's. The grade's
+ECO stage did not: it ran with release 1.0's settings, repairing hold on
+placement estimates with no join, and ended at +4.1 ps of hold at FF::
+
+    eco: 120 cells new or changed, 414 nets to route, 176 of them for wires over those cells
+
+The grade's make runs below the one for release 1.0, which exports
+``ECO_HOLD_ON_EXTRACTION`` and ``ECO_JOIN_CUT_WIRES`` as 0, and the grade's
+``?=`` kept those values. In H1 the grade's make had been started alone, so
+the stage took the grade's own. The run was stopped during the sign-offs,
+and ``a7a1001`` sets both settings by the grade whatever the environment
+holds. With it, ``make grade_1250mhz`` below a 1.0 make finds every stage of
+H1 up to date.
+
+Run F14 is the same ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``a7a1001`` with an empty build folder, from 01:00 on 2026-12-27.

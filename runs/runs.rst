@@ -54,6 +54,7 @@ H1-D   9594c5f (18)  2        detailed route      n/a       n/a       n/a       
 H1-E   74c61b4 (18)  2        ECO stage           +62.2     0         -7.2, +4.4   0         0        130 delay buffers, two routes     grade_1250mhz.rst
 H1-F   74c61b4 (18)  2        sign-off, 0.8 ns    +62.2     0         +4.4         0         0        114.3 mW, record run              grade_1250mhz.rst
 B5     4c91271       2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      19 minutes, all pass              release_2_0.rst
+F13    c1c53d0 (19)  2        sign-off, stopped   n/a       n/a       +4.1 (2.0)   0         0        grade ECO with 1.0's settings     release_2_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -132,3 +133,9 @@ stage, finish and sign-off at ``74c61b4``, whose earlier stages are up to
 date. Slack through global route is the flow's (``constraints/eif_flow.sdc``
 at 0.8 ns), from the ECO stage on it is extracted, and hold is at FF. The
 ECO stage's hold is before and after its repair.
+
+(19) F13 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone with an
+empty build folder. Release 1.0's databases came out equal to F10's, and
+the grade's through detailed route equal to H1's; its ECO stage took release
+1.0's settings from the environment, and the run was stopped in the
+sign-offs. The hold figure is the grade's ECO stage's, extracted, at FF.

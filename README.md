@@ -24,7 +24,7 @@ Release 1.1's is `runs/final_mtu_tags_e2.png` and release 1.0's
 |---|---|---|---|
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
-| 2.0 | `c1c53d0` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
+| 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
 
 ## Status
 
@@ -55,7 +55,7 @@ record run on the same database gave SIGNOFF PASS and wrote the rows
 clock report and every project check pass on its database, and its views
 (`make views_1250mhz`) were written and read back: the LEF and the pin order
 equal 1.0's, the shipped SDC within 0.001 ps of the project's constraints.
-No RTL change was needed. The clean-checkout run of all three is F13
+No RTL change was needed. The clean-checkout run of all three is F14
 (`runs/release_2_0.rst`).
 
 RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
@@ -149,8 +149,9 @@ Closed:
   the extraction of the routed block and joins kept wires cut inside their
   own pins, the two weaknesses that the 1.0 stage keeps. `make` still
   rebuilds release 1.0 bit for bit: run V1 rebuilt it through global route
-  with the new constraints, and F13 rebuilds all three releases from a clean
-  checkout (`runs/release_2_0.rst`).
+  with the new constraints, and run F13, from a clean checkout of
+  `c1c53d0`, through `6_final.odb`. F14 rebuilds and signs off all three
+  releases from a clean checkout (`runs/release_2_0.rst`).
 - Views of 2.0 from H1's database (`make views_1250mhz`): every view read
   back, the pin order equal to `views/pin_order.csv`, the LEF equal to 1.0's
   and 1.1's but for its comment line, Liberty at SS and FF at 0.8 ns, and
