@@ -67,4 +67,45 @@ holds. With it, ``make grade_1250mhz`` below a 1.0 make finds every stage of
 H1 up to date.
 
 Run F14 is the same ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
-``a7a1001`` with an empty build folder, from 01:00 on 2026-12-27.
+``a7a1001`` with an empty build folder, from 01:00 on 2026-12-27. It gave::
+
+    SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_1250mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_mtu_tags: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the clock report and every project check passed on all three databases.
+Release 1.0's ``6_final.odb`` and release 1.1's are equal byte for byte to
+F10's and E2's, and the grade's ``9_route.odb``, ``9_eco.odb`` and
+``6_final.odb`` to H1's. The GDS files differ from the earlier ones only in
+their time stamps.
+
+The stage times below are the stage logs' end times less the end of the
+stage before, with the two chains side by side, so each stage shared the
+machine with one of the other chain.
+
+==================  ==========  ==========  ==========
+Stage               1.0 (s)     1.1 (s)     2.0 (s)
+==================  ==========  ==========  ==========
+sources                         4           4
+synthesis           24          25          20
+cones                           17
+scan swap           14                      14
+floorplan           13                      13
+pins                13                      13
+power grid          62                      62
+placement           150                     151
+clock tree          122                     154
+global route        283                     263
+detailed route      1256                    1252
+patch and route                 986
+hold stage                      66
+ECO stage           1375        112         2114
+finish              94          106         102
+GDS                 11          19          12
+sign-off, clock     1268        1180        1370
+report and checks
+==================  ==========  ==========  ==========
+
+The whole run took 7,374 s (2 hours 3 minutes) and ended at 03:03, with make's exit status 0. The 1.0 chain reached its GDS at 57 minutes
+and the grade at 70, and release 1.1 starts only after 1.0's sign-off, so
+1.1's stages and sign-off set the end.

@@ -24,7 +24,7 @@ Release 1.1's is `runs/final_mtu_tags_e2.png` and release 1.0's
 |---|---|---|---|
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
-| 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (30 checks pass, `runs/grade_1250mhz.rst`) |
+| 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (`runs/grade_1250mhz.rst`); all three releases SIGNOFF PASS in one `make -j2 signoff` from a clean checkout, run F14 at `a7a1001` (`runs/release_2_0.rst`) |
 
 ## Status
 
@@ -55,8 +55,12 @@ record run on the same database gave SIGNOFF PASS and wrote the rows
 clock report and every project check pass on its database, and its views
 (`make views_1250mhz`) were written and read back: the LEF and the pin order
 equal 1.0's, the shipped SDC within 0.001 ps of the project's constraints.
-No RTL change was needed. The clean-checkout run of all three is F14
-(`runs/release_2_0.rst`).
+No RTL change was needed. Run F14, one `make -j2 signoff NUM_THREADS=8`
+in a fresh clone of `a7a1001` with an empty build folder, gave SIGNOFF PASS
+for 1.0 (29 checks), 1.1 (30) and 2.0 (30), and the clock report and every
+project check passed on all three databases, each equal byte for byte to
+its earlier run's (F10, E2, H1). It took 2 hours 3 minutes
+(`runs/release_2_0.rst`, with the time of every stage).
 
 RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
 the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
