@@ -55,7 +55,7 @@ H1-E   74c61b4 (18)  2        ECO stage           +62.2     0         -7.2, +4.4
 H1-F   74c61b4 (18)  2        sign-off, 0.8 ns    +62.2     0         +4.4         0         0        114.3 mW, record run              grade_1250mhz.rst
 B5     4c91271       2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      19 minutes, all pass              release_2_0.rst
 F13    c1c53d0 (19)  2        sign-off, stopped   n/a       n/a       +4.1 (2.0)   0         0        grade ECO with 1.0's settings     release_2_0.rst
-F14    a7a1001 (20)  2        sign-off, all three +62.2     0         +4.4         0         0        three SIGNOFF PASS, 2 h 3 min     release_2_0.rst
+F14    a7a1001 (20)  2        sign-off, three     +62.2     0         +4.4         0         0        three SIGNOFF PASS, 2 h 3 min     release_2_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
