@@ -5,9 +5,12 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 export FLOW_DIR := $(CURDIR)/flow
-# The 1.25 GHz grade builds release 1.1's patched RTL from its own copy
+# The 1.25 GHz grade and the three-lane derivative build release 1.1's
+# patched RTL from their own copies
 ifeq ($(SPEED_GRADE),1250mhz)
 DESIGN_JSON := grades/1250mhz/design.json
+else ifeq ($(LANES),3)
+DESIGN_JSON := derivatives/lanes3/design.json
 else
 DESIGN_JSON := design.json
 endif
@@ -58,7 +61,7 @@ libs:
 	  done; \
 	done
 
-synth: libs $(if $(filter 1250mhz,$(SPEED_GRADE)),grade_sources)
+synth: libs $(if $(filter 1250mhz,$(SPEED_GRADE)),grade_sources) $(if $(filter 3,$(LANES)),lanes3_sources)
 	@$(STAGE) 1_synth $(RESULTS_DIR)/1_synth.v $(RTL_FILES) flow/1_synth.tcl $(COMMON) $(SYNTH_SETTINGS) @RTL_FILES -- \
 	  yosys -c flow/1_synth.tcl
 
@@ -87,6 +90,7 @@ include flow/backend.mk
 include flow/checks.mk
 include eco/mtu_tags/eco.mk
 include grades/1250mhz/grade.mk
+include derivatives/lanes3/lanes3.mk
 
 # Floorplan and scan targets on the placed database
 check:

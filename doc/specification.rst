@@ -804,3 +804,210 @@ of the specification's figures. At 1.25 GHz the added figures come to 30 mW
 core clock and scales with it, so about 115 mW is expected. The static drop
 of release 1.1, 0.82% on VDD and 0.76% on VSS, grows to about 1.0% on each
 rail, against the limit of 3%.
+
+Three-lane derivative (release 3.0)
+-----------------------------------
+
+Release 3.0 is the block with three lanes and 24 SRAMs at 1.0 GHz. Its
+function and cycle behaviour are those of release 1.1: 11 cycles of latency,
+one descriptor per lane per cycle, and the MTU check that counts the pushed
+tags. The three lanes come nearer the planned size than two (29,907 cells at
+its first synthesis against 20,715 for release 1.1). The derivative has its
+own outline, floorplan, pins and clock tree, and is implemented from
+synthesis with the flow scripts of release 1.0, selected by ``LANES=3`` and
+built in ``build/eif_lanes3``. It is signed off as ``eif_lanes3``.
+
+Ports and pin order
+~~~~~~~~~~~~~~~~~~~
+
+The ports are those of ``doc/interface.rst`` with L = 3, so ``in_valid``,
+``in_ready``, ``out_valid``, ``out_mtu_exceeded`` and ``out_parity_error``
+have 3 bits, ``in_desc`` 288 and ``out_desc`` 768. The scan ports stay at 12
+chains. Every budget and load is that of release 1.0.
+
+Each lane's pins lie on its own third of the west and east edges, lane 0 to
+the south, beside that lane's macro row.
+
+==========  ====================================================  ==========================
+Edge        Order, south to north (west and east) or west to east  Span (die y or x, um)
+==========  ====================================================  ==========================
+west        ``core_clk``, ``core_rst_n``                          2.2 to 4.2
+west        lane l: ``in_valid[l]``, ``in_ready[l]``,              10.2 + 56.9 l to
+            ``in_desc[96l]`` to ``in_desc[96l+95]``                65.1 + 56.9 l
+east        lane l: ``out_valid[l]``, ``out_mtu_exceeded[l]``,     3.2 + 59.6 l to
+            ``out_parity_error[l]``, ``out_desc[256l]`` to         60.7 + 59.6 l
+            ``out_desc[256l+255]``
+north       AHB inputs, ``fabric_clk``, AHB outputs, ``irq``       over the gap in the lane 2 row
+south       ``scan_en``, ``test_mode``, then ``scan_in[k]``,       from 30 um east of the
+            ``scan_out[k]`` for k = 0 to 11                        clock entry, outside the
+                                                                  pin channels
+==========  ====================================================  ==========================
+
+That gives 777 pins on the east edge in 178.7 um, about 4.8 M4 tracks a pin.
+
+Registers and table writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is unchanged. The copy field of RCOMMAND (bits 17:16) takes
+0, 1 or 2, and a write of RCOMMAND with copy 3 gets the two-cycle ERROR
+response and starts nothing. A table write goes to all three copies at the
+same edge T+k, so it still drops ``in_ready`` on every lane for one cycle and
+costs each lane one descriptor. A read-back waits for a free slot in its own
+lane only. When several lanes deliver a descriptor in error in the same
+cycle, the lowest lane is captured.
+
+Scan
+~~~~
+
+The first synthesis has 9,728 flops. The fabric flops keep their own chain,
+and the other 11 chains share the core flops, about 850 each, under the
+limit of about 1,200. The reset synchronizers stay out of the chains as in
+release 1.0.
+
+Floorplan
+~~~~~~~~~
+
+The outline is the three-lane outline sized at RTL freeze from 53%
+utilization at 1.6:1 (4,699 um2 of synthesized cells, 188 um2 of taps and
+21,522 um2 of macros): core 286.038 x 178.740 um inside a margin of 2.16 um,
+die 290.358 x 183.060 um (53,153 um2). It is fixed.
+
+Each lane's copy is one macro row in data-flow order as in release 1.0: lane
+0 on the south edge, lane 2 on the north edge and lane 1 centred between them.
+A row is 190.3 um of macros and pin channels (three pairs of 256x64 at
+43.44 um and a last pair of 59.97 um). The 84 um LAG macros decide the
+arrangement of the last pair. Three last pairs side by side would need
+310 um against 286 um, and the middle row's LAG must be centred on the core's
+height, where it clears the outer rows' 256x64 macros by 5.4 um and their
+port macros by 0.6 um.
+
+We put the three port macros in one column. The outer rows end LAG then
+port, as in release 1.0's southern row, so their LAGs share one column and
+stand 10.7 um apart in y. The middle row ends port then LAG, and its LAG
+stands east of the port column, a channel from the middle port, where no
+outer macro reaches. Each LAG's pins then face its own port across a channel,
+and every VRF and VLAN column is the same in all three rows. The
+alternative, with the middle row's LAG between the outer rows' VLAN bank 1
+macros, would move the whole middle row 26.7 um west into its ingress logic.
+The cost of ours is the east end of lane 1, which has 27.4 um beside its LAG
+where the outer lanes have 54.2 um.
+
+Lower-left corners (die coordinates, um) and orientations, as placed by
+``flow/3_floorplan.tcl``:
+
+=====================  ==============  =======  =======  =======  =====
+Macro                  Column x        Lane 0   Lane 1   Lane 2   Orient
+=====================  ==============  =======  =======  =======  =====
+VRF bank 0             19.440          2.160    70.512   138.864  MY
+VRF bank 1             46.176          2.160    70.512   138.864  R0
+VRF bank 2             62.928          2.160    70.512   138.864  MY
+VRF bank 3             89.664          2.160    70.512   138.864  R0
+VLAN bank 0            130.560         2.160    70.512   138.864  MY
+VLAN bank 1            157.296         2.160    70.512   138.864  R0
+LAG, outer rows        174.048         2.160             96.864   MY
+port, outer rows       200.784         2.160             134.064  R0
+port, middle row       200.736                  68.112            MY
+LAG, middle row        244.032                  49.536            R0
+=====================  ==============  =======  =======  =======  =====
+
+Every macro has a halo of 2 um. Pairs face each other across 10 um channels
+and stand back to back with the next pair, and the gap of 24.2 um between VRF
+bank 3 and VLAN bank 0 holds each lane's VLAN address logic and, in the lane
+2 row, the AHB slave and the access engine below the north pins. The west end
+is 17.3 um wide for the ingress registers and hash stages. The two logic
+bands between the rows are 26.4 um tall, and the outer LAGs close both of
+them over 20.7 um (with halos) at x 172 to 193 um, so the outer lanes' LAG
+and port logic lives in its own channel east of that.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The budgets of release 1.0 apply to every lane. Two places differ from the
+two-lane floorplan. The middle lane shares both bands with an outer lane,
+each half as tall as release 1.0's single band, and its east end lies beside
+its LAG. The terms are at SS with 5% OCV, the macros' 10% derate and 80 ps
+of skew.
+
+============================  =====================================================  ========  ================
+Path                          Terms (ps)                                             Total     Release 1.0 (F8)
+                                                                                     of 1000   slack at SS
+============================  =====================================================  ========  ================
+read cycle, middle lane       clock to rd_out 240, wire and bank select 160,         540       above +188.8
+                              setup 30, uncertainty 30, skew 80
+port read to M1, middle lane  clock to rd_out 240, channel to capture 80, setup 30,  460       above +188.8
+                              uncertainty 30, skew 80
+M1 to the output register,    clock to Q 90, 256-bit parity and flags 350, wire      680       above +188.8
+middle lane                   around the LAG (45 um) 100, setup 30, uncertainty 30,
+                              skew 80
+east output ``out_*``         budget 500, clock to Q 90, output buffer and wire      780       +188.8
+                              (30 um) 80, uncertainty 30, register after the mean
+                              30, skew of the port registers 50
+============================  =====================================================  ========  ================
+
+The 768 output bits need their registers within about 30 um of their pins.
+For lane 1 that is the 27.4 um east of its LAG, about 2,300 um2 over the
+lane's third of the edge, which holds its 259 output registers and the M2
+compare at well under half its area. The outer lanes' east ends have twice
+that.
+
+Clocking
+~~~~~~~~
+
+The core clock keeps the released structure: a trunk of ``BUFx16f`` from the
+southwest pin, a root, three levels of SLVT buffers, leaf drivers for at most
+16 registers within 36 um, and a buffer at each SRAM clock pin. The targets
+are those of release 1.0: at most 350 ps of insertion delay and 80 ps of
+skew at SS and at FF, SRAM pins counted, and 60 ps of clock slew at the
+registers at TT.
+
+The farthest sinks are the lane 2 output registers near the northeast
+corner, about 465 um (Manhattan) from the clock pin against 380 um in
+release 1.0. At 0.42 ps/um of repeated ``BUFx16f`` that is 195 ps of line,
+and release 1.0's branching cost (323.0 - 0.42 x 380 = 163 ps) brings the
+latest sink to about 359 ps. About 45% more sinks raise the fanout per level
+of a three-level tree by about 13%, which could add 10 to 20 ps. Unpadded,
+the sinks near the corner stay near release 1.0's 268 ps, so the skew would be
+about 90 ps.
+
+The budget by level is therefore written from the first tree on the placed
+derivative, with rows for the earliest sink, the latest flop and the latest
+SRAM pin at SS, and the clock report names the earliest and latest sinks at SS
+and FF. The changes weighed against that tree, in this order, are:
+
+* a ``BUFx12f`` in place of the ``BUFx4f`` at each SRAM clock pin, about
+  20 ps less on the SRAM branches;
+* branch points on the shortest path to the farthest sinks, so that the far
+  corner takes no detour through a centroid;
+* no delay buffer on the latest branch, and delay buffers on the early
+  branches near the corner, which cost no insertion delay and bring the skew
+  under 80 ps;
+* a keep-out of about 25 um at the northeast corner, which moves the
+  farthest registers about 25 um nearer the pin (about 10 ps) at the cost of
+  wire between the lane 2 output registers and their pins, which the 500 ps
+  output budget allows.
+
+Three lanes are taken only with a tree that meets 350 ps and 80 ps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At full read rate the SRAMs add 36 mW (18 macros at 1.2 mW and 6 at 2.4 mW)
+against 24 mW for two lanes. Nearly all the other logic is per lane, so the
+block should draw about 1.5 times release 1.1's 92.4 mW, about 140 mW at TT
+on the workload (an estimate, since the SRAM views are typical only). The
+core is 1.47 times larger and the grid keeps its pitch, so the power density
+and the static drop stay near release 1.1's 0.82% on VDD and 0.76% on VSS,
+about 0.9% each, against the limit of 3%.
+
+Flow
+~~~~
+
+``LANES=3`` selects the derivative. It builds release 1.1's patched RTL with
+the derivative's own patches (``derivatives/lanes3/``), which set the lane
+count of the RTL and of the reference model, from which the testbench takes
+its own. The floorplan, pin and tree stages take the lane count from the
+flow's settings. The ECO stage uses the 1.25 GHz grade's settings, with hold
+judged and repaired on the extraction of the routed block and kept wires cut
+inside their own pins joined, and also judges slew on the extraction instead
+of on placement estimates. Releases 1.0, 1.1 and 2.0 keep their settings and
+their databases.
