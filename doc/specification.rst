@@ -868,9 +868,12 @@ Floorplan
 ~~~~~~~~~
 
 The outline is the three-lane outline sized at RTL freeze from 53%
-utilization at 1.6:1 (4,699 um2 of synthesized cells, 188 um2 of taps and
-21,522 um2 of macros): core 286.038 x 178.740 um inside a margin of 2.16 um,
-die 290.358 x 183.060 um (53,153 um2). It is fixed.
+utilization at 1.6:1: core 286.038 x 178.740 um inside a margin of 2.16 um,
+die 290.358 x 183.060 um (53,153 um2). It is fixed. The 53% counts the
+cells after the scan swap, whose ``SDFHx1`` are larger than the synthesized
+flops (5,379 um2 in the derivative's first synthesis), 188 um2 of taps and
+21,522 um2 of macros. The synthesized cell area alone (4,699 um2) gives
+51.7%.
 
 Each lane's copy is one macro row in data-flow order as in release 1.0: lane
 0 on the south edge, lane 2 on the north edge and lane 1 centred between them.
@@ -888,9 +891,10 @@ stands east of the port column, a channel from the middle port, where no
 outer macro reaches. Each LAG's pins then face its own port across a channel,
 and every VRF and VLAN column is the same in all three rows. The
 alternative, with the middle row's LAG between the outer rows' VLAN bank 1
-macros, would move the whole middle row 26.7 um west into its ingress logic.
-The cost of ours is the east end of lane 1, which has 27.4 um beside its LAG
-where the outer lanes have 54.2 um.
+macros, needs the whole middle row 26.7 um further west, which is more than
+the 17.3 um west end, so VRF bank 0 would start at x = -7.3 um. It does not
+fit. The cost of ours is the east end of lane 1, which has 27.4 um beside its
+LAG where the outer lanes have 54.2 um.
 
 Lower-left corners (die coordinates, um) and orientations, as placed by
 ``flow/3_floorplan.tcl``:
@@ -916,8 +920,18 @@ bank 3 and VLAN bank 0 holds each lane's VLAN address logic and, in the lane
 2 row, the AHB slave and the access engine below the north pins. The west end
 is 17.3 um wide for the ingress registers and hash stages. The two logic
 bands between the rows are 26.4 um tall, and the outer LAGs close both of
-them over 20.7 um (with halos) at x 172 to 193 um, so the outer lanes' LAG
-and port logic lives in its own channel east of that.
+them over 20.7 um (with halos) at x 172 to 193 um. The middle row's VLAN
+bank 1 closes the gap between the outer LAGs on its west side, so from x
+155.3 to 192.8 um every y is inside a macro or its halo. No cell can be
+placed across that wall, and every net from the ingress, VRF, VLAN and access
+side to the LAG and port side crosses at least 20.7 um unbuffered, on M6
+where it runs east-west over the macros (2,792 tracks over the core's
+height, less the power straps). The crossing nets are each lane's LAG
+address and pass-through fields (about 250 a lane) and the LAG and port
+write data of every copy (384 bits a copy), about 1,900 in all, so the wall
+is checked at global route for overflow. The short pocket between the outer
+LAGs (22.7 x 6.7 um) and the column at x 192.8 to 198.7 um are the only
+repeater sites near it.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -932,6 +946,8 @@ of skew.
 Path                          Terms (ps)                                             Total     Release 1.0 (F8)
                                                                                      of 1000   slack at SS
 ============================  =====================================================  ========  ================
+LAG address, middle lane      clock to Q 90, 81 um across the wall and decode 150,   405       above +188.8
+                              macro setup 55, uncertainty 30, skew 80
 read cycle, middle lane       clock to rd_out 240, wire and bank select 160,         540       above +188.8
                               setup 30, uncertainty 30, skew 80
 port read to M1, middle lane  clock to rd_out 240, channel to capture 80, setup 30,  460       above +188.8
@@ -945,10 +961,17 @@ east output ``out_*``         budget 500, clock to Q 90, output buffer and wire 
 ============================  =====================================================  ========  ================
 
 The 768 output bits need their registers within about 30 um of their pins.
-For lane 1 that is the 27.4 um east of its LAG, about 2,300 um2 over the
-lane's third of the edge, which holds its 259 output registers and the M2
-compare at well under half its area. The outer lanes' east ends have twice
-that.
+For lane 1 that is the 27.4 um east of its LAG over the lane's third of the
+edge, 1,633 um2 (1,514 um2 outside the halo), which also holds the registers
+of about 59 lane 0 pins and 50 lane 2 pins that lie beside the LAG. Its 259
+output registers (``SDFHx1``) take 94 um2 of it. The outer lanes' east ends
+are twice as wide.
+
+The SRAM terms rest on the macros' typical-only views with the
+specification's 10% derate (clock to ``rd_out`` 240 ps), so those rows are
+estimates. The kit's own cells are about 1.4 times slower at SS than at TT,
+and at that ratio the macro would take about 305 ps, which brings the read
+cycle to 605 ps and the port read to 525 ps, both still inside the period.
 
 Clocking
 ~~~~~~~~

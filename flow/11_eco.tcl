@@ -181,8 +181,13 @@ global_route -start_incremental
 # Buffering here follows Steiner trees with the platform's RC. The global
 # router holds no routes for nets that are already wired, so tree building on
 # global routes stops at the first long net (RSZ-0074).
+# With ECO_SLEW_ON_EXTRACTION = 1 the repair runs only when the extraction
+# has a slew violator. In run H1 it found 5 nets on these estimates that the
+# extraction did not flag, which cost a route of 14 minutes.
 est::set_parasitics_src placement
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+if {!$::env(ECO_SLEW_ON_EXTRACTION) || [llength $slew_before]} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+}
 
 # Setup and hold
 # repair_timing works on every scene, so hold repair sees both modes, the

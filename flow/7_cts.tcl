@@ -170,6 +170,11 @@ foreach port {core_clk fabric_clk} {
 # first level takes CTS_LEVEL_FANOUT inputs a buffer. Higher levels span
 # longer wires and take CTS_UPPER_FANOUT, since a root that drove eight
 # branches across the core took 76 ps and slowed the level below it.
+# With CTS_REGION_FANOUT above 0, core_clk stops after level 1. Its level-1
+# buffers are grouped into regions instead, and each region's buffer is fed
+# from the spine below, so that no sink takes the detour through a root at
+# the centroid.
+set regions [expr {$::env(CTS_REGION_FANOUT) > 0}]
 set tree_insts {}
 dict for {port net} $tree_nets {
   set nodes [loads $net]
@@ -188,10 +193,24 @@ dict for {port net} $tree_nets {
     }
     puts "cts: $port level $level, [llength $next] buffers over [llength $nodes] inputs"
     set nodes $next
+    if {$regions && $port eq "core_clk"} {
+      break
+    }
     set diameter [expr {2 * $diameter}]
     set fanout $::env(CTS_UPPER_FANOUT)
     set master $::env(CTS_UPPER_BUFFER)
     incr level
+  }
+  if {$regions && $port eq "core_clk"} {
+    set index 0
+    set region_diameter [expr {round($::env(CTS_REGION_DIAMETER_UM) * $dbu)}]
+    foreach group [split_sinks $nodes $::env(CTS_REGION_FANOUT) $region_diameter] {
+      set buffer [drive_group $::env(CTS_UPPER_BUFFER) clock_region_${port}_[incr index] $group]
+      [$buffer findITerm A] connect $net
+      lappend tree_insts $buffer
+    }
+    puts "cts: $port $index regions over [llength $nodes] level 1 buffers"
+    continue
   }
   set root [drive_group $::env(CTS_ROOT_BUFFER) clock_root_$port $nodes]
   [$root findITerm A] connect $net
@@ -303,12 +322,116 @@ set stages [expr {max(1, int(ceil($trunk_length / $::env(CTS_TRUNK_STEP_UM))))}]
 puts [format "cts: %d loads on the tree root, at (%.1f, %.1f) um, trunk %.1f um in %d steps" \
   [llength $root_loads] $end_x $end_y $trunk_length $stages]
 
+# Spine
+# The regions hang on a rectilinear shortest-path tree from the clock pin. The
+# two open nodes whose common lower-left corner lies farthest from the pin
+# merge at that corner, until one is left. Every edge runs north and then
+# east, and a trunk buffer stands wherever the path from the pin crosses a
+# multiple of the trunk step, so each region is reached along a shortest
+# path with the fewest buffers that the step allows.
+proc spine_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Walks one edge from (x, y), buffering every step along the path, and
+# returns the net and the distance since the last buffer at its end
+proc spine_edge {x y to_x to_y net since} {
+  upvar trunk_insts trunk_insts trunk_nets trunk_nets
+  set step $::env(CTS_TRUNK_STEP_UM)
+  foreach {axis length} [list y [expr {$to_y - $y}] x [expr {$to_x - $x}]] {
+    while {$since + $length >= $step} {
+      set move [expr {$step - $since}]
+      set length [expr {$length - $move}]
+      if {$axis eq "y"} {
+        set y [expr {$y + $move}]
+      } else {
+        set x [expr {$x + $move}]
+      }
+      set buffer [spine_buffer clock_trunk_[llength $trunk_insts] $x $y $net]
+      lappend trunk_insts $buffer
+      set net [[$buffer findITerm Y] getNet]
+      lappend trunk_nets $net
+      set since 0.0
+    }
+    set since [expr {$since + $length}]
+    if {$axis eq "y"} {
+      set y $to_y
+    }
+  }
+  return [list $net $since]
+}
+
+proc spine_node {node x y net since} {
+  upvar node_xy node_xy node_children node_children node_sink node_sink trunk_insts trunk_insts trunk_nets trunk_nets
+  lassign [dict get $node_xy $node] to_x to_y
+  lassign [spine_edge $x $y $to_x $to_y $net $since] net since
+  if {[dict exists $node_sink $node]} {
+    set iterm [dict get $node_sink $node]
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  foreach child [dict get $node_children $node] {
+    spine_node $child $to_x $to_y $net $since
+  }
+}
+
+set trunk_nets [list $tree_root]
+set trunk_insts {}
+if {$regions} {
+  set node_xy {}
+  set node_sink {}
+  set node_children {}
+  set open {}
+  set node 0
+  foreach iterm $root_loads {
+    lassign [iterm_center $iterm] x y
+    dict set node_xy $node [list [expr {max($west_x, double($x) / $dbu)}] [expr {max($start_y, double($y) / $dbu)}]]
+    dict set node_sink $node $iterm
+    lappend open $node
+    incr node
+  }
+  while {[llength $open] > 1} {
+    set best ""
+    foreach a $open {
+      lassign [dict get $node_xy $a] ax ay
+      foreach b $open {
+        if {$b <= $a} {
+          continue
+        }
+        lassign [dict get $node_xy $b] bx by
+        set reach [expr {min($ax, $bx) + min($ay, $by)}]
+        if {$best eq "" || $reach > [lindex $best 0]} {
+          set best [list $reach $a $b [expr {min($ax, $bx)}] [expr {min($ay, $by)}]]
+        }
+      }
+    }
+    lassign $best - a b x y
+    dict set node_xy $node [list $x $y]
+    dict set node_children $node [list $a $b]
+    set open [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $open $a] $b]
+    lappend open $node
+    incr node
+  }
+  # The first buffer stands at the pin, so that the input buffer drives no
+  # long wire.
+  spine_node [lindex $open 0] $west_x $start_y $tree_root $::env(CTS_TRUNK_STEP_UM)
+  puts [format "cts: spine of %d buffers to %d regions" [llength $trunk_insts] [llength $root_loads]]
+}
+
 # Trunk buffers
 # Each insert_buffer moves every load of the net behind the new buffer, so
 # the last one drives the tree's root buffer.
-set trunk_nets [list $tree_root]
-set trunk_insts {}
-for {set stage 0} {$stage < $stages} {incr stage} {
+for {set stage 0} {!$regions && $stage < $stages} {incr stage} {
   set distance [expr {$trunk_length * $stage / $stages}]
   if {$distance <= $north_length} {
     set x $west_x
@@ -427,7 +550,6 @@ set ::delay_index 0
 
 # The target is the latest register of each clock before balancing, SRAMs
 # left out, and stays fixed over the rounds.
-set step $::env(CTS_DELAY_STEP_PS)
 estimate_parasitics -placement
 foreach clock {core_clk fabric_clk} {
   set latest 0.0
@@ -438,17 +560,25 @@ foreach clock {core_clk fabric_clk} {
   }
   set targets($clock) $latest
 }
-foreach round {gates leaves leaves} {
+# Regions are balanced first, twice, counting a delay buffer at its delay at
+# SS, since one region can be 150 ps early and the TT count would overshoot
+# that by half.
+set rounds [expr {$regions ? {regions regions gates leaves leaves} : {gates leaves leaves}}]
+foreach round $rounds {
   estimate_parasitics -placement
   set added 0
+  set step [expr {$round eq "regions" ? $::env(CTS_REGION_DELAY_STEP_PS) : $::env(CTS_DELAY_STEP_PS)}]
   foreach clock {core_clk fabric_clk} {
     set arrivals [sink_arrivals $clock]
     set target $targets($clock)
-    # Branches to move: clock gates, or leaf buffers that drive only sinks
+    # Branches to move: regions, clock gates, or leaf buffers that drive only
+    # sinks
     set branches {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {$round eq "gates" && [string match ICG* $master]} {
+      if {$round eq "regions" && [regexp {^clock_region_} [$inst getName]]} {
+        lappend branches [$inst findITerm A] [[$inst findITerm Y] getNet]
+      } elseif {$round eq "gates" && [string match ICG* $master]} {
         lappend branches [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]
       } elseif {$round eq "leaves" && [is_buffer $inst] && [regexp {^(clock_leaf|clock_sram|clock_delay)} [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
@@ -571,7 +701,7 @@ foreach inst [$block getInsts] {
 }
 set clock_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_level|clock_root|clock_leaf|clock_sram|clock_trunk)} [$inst getName]]} {
+  if {[regexp {^(clock_level|clock_region|clock_root|clock_leaf|clock_sram|clock_trunk)} [$inst getName]]} {
     incr clock_buffers
   }
 }

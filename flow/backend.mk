@@ -17,7 +17,6 @@ export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
 # clock slew at TT in run F6, so leaves are kept to 16 registers in 36 um.
 export CTS_GATE_CELL ?= ICGx5_ASAP7_75t_SL
 export CTS_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_SL
-export CTS_SRAM_BUFFER ?= BUFx4f_ASAP7_75t_SL
 export CTS_LEAF_FANOUT ?= 16
 export CTS_LEAF_DIAMETER_UM ?= 36
 # After legalization, a leaf driver with a sink farther than this splits
@@ -32,6 +31,20 @@ export CTS_UPPER_FANOUT ?= 4
 # Delay buffers that balance the branches, and the delay that one adds
 export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP_PS ?= 22
+# Regions: with a fanout above 0, the level-1 buffers of core_clk are grouped
+# into regions of that fanout within the diameter, each fed along a shortest
+# path from the clock pin by a spine of trunk buffers, and early regions get
+# delay buffers counted at their delay at SS. Releases 1.0 to 2.0 build the
+# balanced tree to a root at the centroid.
+ifeq ($(LANES),3)
+export CTS_REGION_FANOUT = 12
+export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+else
+export CTS_REGION_FANOUT = 0
+export CTS_SRAM_BUFFER = BUFx4f_ASAP7_75t_SL
+endif
+export CTS_REGION_DIAMETER_UM = 120
+export CTS_REGION_DELAY_STEP_PS = 33
 # Removal margin at the reset synchronizer's asynchronous pins, for the change
 # from placement estimates to extraction
 export RESET_REMOVAL_MARGIN_PS ?= 30
@@ -55,17 +68,24 @@ export ECO_HOLD_MARGIN_PS ?= 5
 # 0 only times and reports, and passes the routed database on unchanged
 export ECO_REPAIR ?= 1
 # The 1.25 GHz grade repairs hold on the extraction of its routed block and
-# joins kept wires cut inside their own pins before each route. Releases 1.0
-# and 1.1 keep the stage as it was signed off, with hold repaired on
-# placement estimates.
+# joins kept wires cut inside their own pins before each route. The
+# three-lane derivative does the same and judges slew on the extraction too.
+# Releases 1.0 and 1.1 keep the stage as it was signed off, with hold
+# repaired on placement estimates.
 # They are set here and not taken from the environment, because the grade's
 # make runs below one for release 1.0 that exports its own values.
 ifeq ($(SPEED_GRADE),1250mhz)
 export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
+export ECO_SLEW_ON_EXTRACTION = 0
+else ifeq ($(LANES),3)
+export ECO_HOLD_ON_EXTRACTION = 1
+export ECO_JOIN_CUT_WIRES = 1
+export ECO_SLEW_ON_EXTRACTION = 1
 else
 export ECO_HOLD_ON_EXTRACTION = 0
 export ECO_JOIN_CUT_WIRES = 0
+export ECO_SLEW_ON_EXTRACTION = 0
 endif
 
 # Detailed route
@@ -80,7 +100,8 @@ BACKEND_COMMON := $(COMMON)
 BACKEND_SDC := constraints/eif_flow.sdc constraints/eif_func.sdc
 CTS_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @CTS_TRUNK_WEST_UM \
   @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM @CTS_LEVEL_DIAMETER_UM @CTS_LEAF_REACH_UM \
-  @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
+  @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @CTS_REGION_FANOUT @CTS_REGION_DIAMETER_UM \
+  @CTS_REGION_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
   @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 GROUTE_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT @REPAIR_SLEW_MARGIN_PCT
@@ -112,7 +133,7 @@ route: groute
 eco: route
 	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl \
-	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) @ECO_SLEW_ON_EXTRACTION -- \
 	  $(OPENROAD) flow/11_eco.tcl
 
 finish: eco

@@ -22,6 +22,18 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 STRAIGHT_ROW = [("vrf", 0), ("vrf", 1), ("vrf", 2), ("vrf", 3), ("vlan", 0), ("vlan", 1), ("lag", 0), ("port", 0)]
 SWAPPED_ROW = STRAIGHT_ROW[:6] + [("port", 0), ("lag", 0)]
 LEVEL_MASTERS = {"vrf": "fakeram_256x64", "vlan": "fakeram_256x64", "lag": "fakeram_256x128", "port": "fakeram7_64x256"}
+# Lower-left corners of the three-lane floorplan (specification, Three-lane
+# derivative, Floorplan), in um of die coordinates, by lane, level and bank
+COLUMNS_LANES3 = {("vrf", 0): 19.440, ("vrf", 1): 46.176, ("vrf", 2): 62.928, ("vrf", 3): 89.664,
+                  ("vlan", 0): 130.560, ("vlan", 1): 157.296}
+ROWS_LANES3 = {0: 2.160, 1: 70.512, 2: 138.864}
+PLACES_LANES3 = {(lane, slot): (x, ROWS_LANES3[lane]) for lane in range(3) for slot, x in COLUMNS_LANES3.items()}
+PLACES_LANES3.update({
+    (0, ("lag", 0)): (174.048, 2.160), (0, ("port", 0)): (200.784, 2.160),
+    (1, ("port", 0)): (200.736, 68.112), (1, ("lag", 0)): (244.032, 49.536),
+    (2, ("lag", 0)): (174.048, 96.864), (2, ("port", 0)): (200.784, 134.064),
+})
+PLACE_TOLERANCE_UM = 0.001
 SYNCHRONIZER = re.compile(r"(^|\.)u_sync_[A-Za-z0-9_]+\.(meta|q)")
 CHAIN_MAX_FLOPS = 1200
 CHAIN_SLACK_PCT = 5
@@ -160,6 +172,17 @@ def check_macros(block, config, dbu, core):
                 gap = abs((box[1] + box[3]) / 2 - middle)
             if not 0 <= gap < 0.3:
                 fail("macro lane %d %s %d is %.2f um off the %s of the core" % (lane, slot[0], slot[1], gap, edge))
+
+    # Places of the three-lane floorplan
+    if lanes == 3:
+        for lane, row in rows.items():
+            for x, slot, orientation, box in row:
+                expected = PLACES_LANES3.get((lane, slot))
+                if expected is None:
+                    fail("macro lane %d %s %d has no place in the three-lane floorplan" % (lane, slot[0], slot[1]))
+                elif abs(box[0] - expected[0]) > PLACE_TOLERANCE_UM or abs(box[1] - expected[1]) > PLACE_TOLERANCE_UM:
+                    fail("macro lane %d %s %d at (%.3f, %.3f) um, the floorplan places it at (%.3f, %.3f)"
+                         % (lane, slot[0], slot[1], box[0], box[1], expected[0], expected[1]))
 
     # Neighbours in a row are flush or a pin channel apart
     channel = float(config["PIN_CHANNEL_UM"])

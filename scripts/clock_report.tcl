@@ -196,6 +196,27 @@ foreach clock $clocks {
     }
   }
 }
+
+# Earliest and latest sinks, flops and SRAM pins apart
+lappend lines ""
+lappend lines [format "%-11s %-6s %-5s %9s  %-58s %9s  %s" clock corner kind earliest "earliest pin" latest "latest pin"]
+foreach clock $clocks {
+  set names [lmap pin $sinks($clock) {get_full_name $pin}]
+  foreach kind {flop SRAM} {
+    set group [lmap name $names {expr {($sram($name) ? "SRAM" : "flop") eq $kind ? $name : [continue]}}]
+    if {![llength $group]} {
+      continue
+    }
+    foreach corner $corners {
+      set times [lmap name $group {set latency($corner,$name)}]
+      lassign [span $group $corner] low high
+      set earliest [lindex $group [lsearch -exact $times $low]]
+      set latest [lindex $group [lsearch -exact $times $high]]
+      lappend lines [format "%-11s %-6s %-5s %9.1f  %-58s %9.1f  %s" $clock [dict get $corner_names $corner] $kind \
+        $low $earliest $high $latest]
+    }
+  }
+}
 lappend lines ""
 foreach clock $clocks {
   set names [lmap pin $sinks($clock) {get_full_name $pin}]

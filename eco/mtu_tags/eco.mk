@@ -49,7 +49,7 @@ eco_hold: eco_patch
 eco_repair: eco_hold
 	@$(ECO_ENV) $(STAGE) 9_eco $(ECO_RESULTS)/9_eco.odb $(ECO_RESULTS)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl \
 	  flow/eco_wires.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc \
-	  $(BACKEND_COMMON) $(ECO_SETTINGS) -- \
+	  $(BACKEND_COMMON) $(ECO_SETTINGS) @ECO_SLEW_ON_EXTRACTION -- \
 	  $(OPENROAD) flow/11_eco.tcl
 
 eco_finish: eco_repair
