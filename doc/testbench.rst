@@ -28,7 +28,7 @@ settled. At each falling edge the bench:
 2. checks the outputs loaded at the rising edge. A delivery must match the
    oldest result of that lane and arrive exactly at its due edge. While
    ``out_valid`` is low the outputs must hold the last delivery;
-3. checks ``in_ready``. It must be equal on both lanes. Outside a reset a low
+3. checks ``in_ready``. It must be equal on every lane. Outside a reset a low
    cycle is taken as the bubble of the outstanding table write, which the
    model then applies, so descriptors accepted before the bubble saw the old
    entry and those after it see the new one. A second low cycle, or a bubble
@@ -50,20 +50,60 @@ read-back polls STATUS and compares the words with every value the entry
 could hold: the stored one, and the old and new values of a write to the
 same entry that was not done when the read-back started.
 
-The model holds both copies of the four tables, and writes go to both. It
-walks the chain, checks parity and the malformed cases in walk order with
-the lowest kind first, merges, selects the LAG member and sets the MTU flag.
-It also keeps the first error after each clear as the expected
+The model holds every lane's copy of the four tables, and writes go to all
+of them. It walks the chain, checks parity and the malformed cases in walk
+order with the lowest kind first, merges, selects the LAG member and sets the
+MTU flag. It also keeps the first error after each clear as the expected
 ERROR_CAPTURE. After a core reset, a write that was not reported done is
 marked uncertain. Lookups through an uncertain entry are checked for timing
-only, until the bench reads the entry from both copies and finds them equal
-and holding the old or the new value.
+only, until the bench reads the entry from every copy, finds each copy equal
+to every other and holding the old or the new value.
 
 A core reset marks every result in flight as optional. Results due up to 4
 edges after the fall of ``core_rst_n`` may still arrive and must then be
 correct. Any later delivery of them fails the run. ``in_ready`` must be low
 within 1 ps of the fall of ``core_rst_n`` and at every edge while it is low,
 and high again at most 6 edges after it rises.
+
+Lane count
+~~~~~~~~~~
+
+The bench has no lane count of its own. It takes L from ``LANES`` in the
+model package, and the block takes its count from the default of its own
+``LANES`` parameter, because sign-off lets the bench override no parameter.
+Releases 1.0, 1.1 and 2.0 have two lanes. The three-lane derivative
+(release 3.0, ``derivatives/lanes3/``) patches both defaults to 3 in its copy
+of the sources and runs the bench of release 1.1 from that copy, so RTL,
+model and bench agree there with no bench patch of the derivative's own.
+
+Every check that the bench makes per lane runs on every lane, and the
+workload's throughput figure is that of its lowest lane. Where a run singles
+out a lane or a copy, the choice is written so that two lanes get exactly the
+stimulus and random draws that they had before, and the logs at two lanes are
+the same line for line except for the workload's summary. At three lanes the
+runs differ as follows:
+
+=============  ===================================================================
+Run            At three lanes
+=============  ===================================================================
+chains         lanes 0 and 2 take the ordered pairs of shapes forwards and lane 1
+               backwards, and the pooled chains are spread over all three lanes
+errors         single errors rotate over the lanes, the lane sent one cycle ahead
+               of lane 0 is 1 or 2 in turn, and errors on lanes 1 and 2, or on
+               lane 2 alone, in one cycle with lane 0 idle must capture the lowest
+gaps           each lane alone, then all three, with lane 1 spaced at 13 cycles
+               less the gap
+ahb            the read-back with unused bits set names copy 2, and only copy 3
+               is beyond the lanes, so only it gets the ERROR response
+readback_wait  the idle copies 1 and 2 answer at once in turn, and the copy read
+               during a write in flight rotates over all three
+=============  ===================================================================
+
+The workload and the three reset runs pick the copy of each read-back at
+random from all copies, and ``set_traffic`` gives lane 0 its first density
+and every other lane its second. The summary line of ``mtu_tags`` comes from
+release 1.1's patch and prints lanes 0 and 1 only, while its checks cover
+every lane.
 
 Scan and capture
 ~~~~~~~~~~~~~~~~
@@ -110,8 +150,8 @@ resets are applied at their minimum lengths with ``test_mode`` still 1.
 ``test_mode`` falls once ``in_ready`` is high, and the bench checks every edge
 from the fall of ``core_rst_n`` on. An access left running by the random
 traffic is ended by the resets while the macros are still held. The run reads
-back every written entry from both copies, sends every pooled chain on both
-lanes and 500 cycles of random traffic, and writes and reads back each table
+back every written entry from every copy, sends every pooled chain on every
+lane and 500 cycles of random traffic, and writes and reads back each table
 once.
 
 The bench sees the macros only through the tables. A read enable, or a write
@@ -132,20 +172,20 @@ simulated time. The design review cases R1 to R10 are listed in
 =============  ==========================================  ==============================================  ========
 Run            Drives                                      Checks                                          Review
 =============  ==========================================  ==============================================  ========
-workload       both lanes at full rate with every chain    every delivery, one bubble per write, prints    R8
+workload       every lane at full rate with every chain    every delivery, one bubble per write, prints    R8
                shape for 20,000 core cycles, a table       ``FIGURE throughput_pct`` and
                write and a read-back of another table      ``FIGURE latency_cycles``
                about every 100 fabric cycles
 chains         every ordered pair of chain shapes on       merge for every mask at every level, LAG        R9, R11
-               both lanes, every pooled chain with hash    counts 1 to 16, member select, MTU flag at
+               every lane, every pooled chain with hash    counts 1 to 16, member select, MTU flag at
                edges, then full random traffic             the edge, every output bit seen at 0 and 1
 errors         parity errors in each word of each level,   zeroed attributes and flags, ERROR_STATUS,      R11
-               every malformed kind, errors on both        ERROR_CAPTURE, ``irq`` with IRQ_ENABLE on and
-               lanes in one cycle, mixed traffic, a clear  off, first error kept, clear and recapture,
+               every malformed kind, errors on every       ERROR_CAPTURE, ``irq`` with IRQ_ENABLE on and
+               lane in one cycle, mixed traffic, a clear   off, first error kept, clear and recapture,
                cut short by a fabric reset                 the error after that clear captured
 gaps           single descriptors 1 to 12 cycles apart,    one delivery per descriptor exactly 11 cycles   R1
                a lane idle 100 cycles then a burst         later, outputs held between deliveries
-access         writes and read-backs of every table and    both copies, RDATA words beyond the entry       R1, R7,
+access         writes and read-backs of every table and    every copy, RDATA words beyond the entry        R1, R7,
                bank with the lanes idle, rewrites with     read 0, old before and new after the bubble,    R10
                fewer bits set, writes within full traffic  read-back from each copy under traffic
 ahb            every register and unused bit, every        reset values, OKAY and two-cycle ERROR,         R3
@@ -153,16 +193,16 @@ ahb            every register and unused bit, every        reset values, OKAY an
                write right after an ERROR                  second read command but not a write
 core_reset     ``core_rst_n`` at random phases in full     ``in_ready`` low at once and at every edge,     R2, R4
                traffic, and swept over every fabric        no delivery after the flush, STATUS in reset
-               cycle of a write and of a read-back         and aborted bits, entries of both copies
+               cycle of a write and of a read-back         and aborted bits, entries of every copy
 fabric_reset   ``fabric_rst_n`` for 4 fabric cycles in     lookups unaffected, a transfer in the first     R2, R3
                traffic, and swept over a write and a       cycle after release, write done only if seen,
                read-back                                   RDATA kept, nothing replayed
-both_resets    both resets at their minimum lengths and    entries of both copies, then writes,            R2
+both_resets    both resets at their minimum lengths and    entries of every copy, then writes,             R2
                random overlap, from traffic and accesses   read-backs and lookups work
 readback_wait  lane 0 at full rate with a read-back of     read-back stays busy, writes to other tables    R8
                its copy, a fabric reset while one waits,   pass and free it, a new write is reported
                a read-back and a write of one table        done only once stored
-scan_hold      tables filled, then at 100 MHz shift on     every entry of both copies unchanged, lookups
+scan_hold      tables filled, then at 100 MHz shift on     every entry of every copy unchanged, lookups
                scan_en alone, shift and capture with       as written before the test, writes work
                every input random, both resets before      after it
                test_mode falls
@@ -183,7 +223,7 @@ Run            Drives                                      Checks               
 mtu_tags       60 chains: the MTU from VRF, VLAN and       ``out_mtu_exceeded`` against the model for
                port, each tag from VLAN and port, the      every delivery, a count of each lane, tag
                four tag combinations, lengths MTU-9 to     combination and length from MTU-9 to MTU+1
-               MTU+1 on both lanes, lengths up to 16,383   that fails the run if one is missing, the
+               MTU+1 on every lane, lengths up to 16,383   that fails the run if one is missing, the
                at MTU 16,383 and 16,380, and chains in     flag clear on every chain in error
                error at each level
 =============  ==========================================  ==============================================  ========
@@ -227,6 +267,73 @@ e      a read-back of each table from each copy                one edge each on 
 on five faulty copies of the RTL (``tests/cases/gating_mutants/``), each of
 which must fail. Both are part of CI.
 
+Error capture crossing
+----------------------
+
+The fabric keeps its own copy of the core's error capture word
+(``u_ahb_slave.capture``). It loads the word at every fabric edge at which
+the synchronized error valid (``u_sync_error_valid.q``) is high and holds it
+otherwise, which is the rule of a qualified crossing. The core changes its
+word only when it records a new error, and then its valid has been low since
+the clear, so the copy never loads a word that is still crossing. At the pins
+the copy shows only while ERROR_STATUS is set, so a copy that loaded with the
+valid low instead would give the same reads in almost every case. Mutant 105
+of the 1.25 GHz grade's draw is that change, and the main bench catches it at
+1.0 ns but not at 0.8 ns. The reads differ only when the fabric misses a low
+pulse of the valid, which takes a clear cut short by a fabric reset. Such a
+clear lasts one or two fabric cycles, and at 0.8 ns even one keeps the core's
+valid low for at least three core cycles (2.4 ns), which the fabric's 2.5 ns
+clock samples in nearly every phase.
+
+``tests/error_capture/eif_error_capture_tb.sv`` drives the pins and reads the
+synchronized valid, the core's word and the fabric's copy by hierarchical
+reference. It takes the three values at each fabric rising edge, ahead of the
+design's updates, and judges the copy at the next falling edge:
+
+=======================  ==========================================
+Valid before the edge    Fabric copy after the edge
+=======================  ==========================================
+high                     equal to the core's word before the edge
+low                      unchanged
+=======================  ==========================================
+
+The copy has no reset, so the check starts at its first load. The run writes
+five error chains (VRF parity, parent type, pointer range, reserved entry,
+and a port entry in parity error) and then:
+
+1. clears the capture, waits 8 fabric cycles and sends one error, 20 times on
+   each lane with the chains in turn, and checks ERROR_STATUS and
+   ERROR_CAPTURE against the model's word;
+2. sends errors on every set of lanes in one cycle, twice each, and expects
+   the lowest lane;
+3. sends an error 0 to 23 core cycles after a clear, while the clear is still
+   crossing, and a second one once the clear is done if the first was lost;
+4. cuts a clear short by a fabric reset under unbroken errors, 12 times.
+
+At least 20 fabric edges per lane must hold the copy while a new word waits
+with the valid low, or the run fails because it would not have tested the
+rule. In step 4 the core can record a new word while the fabric's valid stays
+high, and the copy then loads it at once. In every such case in these runs
+``fabric_rst_n`` was still low, so ERROR_STATUS read 0 while the word changed.
+
+=========================  ======  =====  ===========  =========  ============  ========
+RTL                        Lanes   Core   Edges        New words  Edges held,   Words
+                                   ns     loading                 word waiting  changed,
+                                                                                valid high
+=========================  ======  =====  ===========  =========  ============  ========
+1.1 (the grade's sources)  2       0.8    2,345        112        210           7
+1.1 (the grade's sources)  2       1.0    2,417        113        214           6
+derivative (3.0)           3       1.0    2,669        141        270           6
+=========================  ======  =====  ===========  =========  ============  ========
+
+``make error_capture`` runs the bench on release 1.1's RTL from the grade's
+sources at 0.8 ns and on the derivative's at 1.0 ns, and ``make
+error_capture_mutants`` runs it on a copy of each with mutant 105's change
+(``tests/cases/error_capture_mutants/``), which must fail. Both copies fail at
+the second error of the run, when the copy takes the new word two fabric
+edges before the valid rises (``fabric copy changed from 04014 to 0d016 with
+the synchronized valid low``).
+
 Mutants that survive
 --------------------
 
@@ -258,6 +365,40 @@ for them. Sign-off's mutant rates are unchanged by the gating bench, which
 it does not run: 90% over all modules and 90% in control logic, for 1.0 and
 for the ECO's RTL.
 
+The 1.25 GHz grade draws the same mutants. At 0.8 ns mutant 105 (control),
+the inverted load condition of the fabric's error capture word, survives as
+well, and the error capture bench above catches it. Its rates stay at 90%
+and 85%, since sign-off runs neither of the two benches.
+
+The three-lane derivative's RTL differs, so its draw differs too. The main
+bench catches 27 of its 30 mutants (90%) and 19 of 20 in control logic (95%),
+and four survive:
+
+=========  =========================================================  ==========================================
+Mutant     Change                                                     Caught by
+=========  =========================================================  ==========================================
+28 (all)   reset term inverted in the enable of lane 0's stage        the gating bench, as 19
+           gate 9
+27 (all)   reset value of lane 0's port ``marker`` inverted           the gating bench, as 24
+107        reset value of lane 0's port ``capture_pending``           the gating bench, as 100
+(control)  inverted
+26 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      nothing, equivalent in functional mode
+           reset
+=========  =========================================================  ==========================================
+
+The gating bench is written for two lanes. Built against the derivative's
+RTL (``tests/gating/run.sh -r build/eif_lanes3/src/rtl``) it probes lanes 0
+and 1 only, and it passes that RTL and fails copies of it with the changes
+of 19, 24 and 100, each at check a as above.
+
+Mutant 26 can't change anything outside test mode. The flop is clocked at
+every core edge and its only reader, ``r2_vlan_read``, is reset. After any
+fall of ``core_rst_n`` the synchronizer keeps the reset high for at least two
+edges, and by the second of them the stage valid bits are 0, so the flop
+reads 0 from then on, exactly as with its reset. Only in test mode, where
+``core_rst_n`` bypasses the synchronizer, can a pulse shorter than a cycle
+give a reset of one edge.
+
 The bench does not check the assertion on the core's write data register
 that the timing exception on ``wd_in`` relies on, because it cannot reach
 inside the design. That assertion belongs in the RTL.
@@ -280,3 +421,8 @@ The runs and their plusargs are listed in ``design.json``, and
 ``signoff run signoff/eif.toml --only design,bench`` builds and runs them
 all. The plusarg ``+ahb_wait_states`` lets a run go on past AHB wait states
 to find later faults. It still fails the run at the end.
+
+The derivative's bench is built the same way from its copy of the sources,
+which ``make lanes3_sources`` writes to ``build/eif_lanes3/src``, with the
+files of ``derivatives/lanes3/design.json``. Its model and bench must come
+from that copy as well, or the bench gets two lanes against a block of three.
