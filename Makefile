@@ -132,39 +132,93 @@ check_fail:
 	  echo "check_floorplan rejected a database against another outline, as it must"; \
 	fi
 
+# The three-lane floorplan check rejects its own database read as two lanes
+# and with one macro moved by a micron
+check_fail_lanes3:
+	@if LANES=2 openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(RESULTS_DIR)/6_place.odb \
+	    > $(REPORTS_DIR)/check_floorplan_lanes.txt 2>&1; then \
+	  echo "check_floorplan passed a three-lane database read as two lanes"; exit 1; \
+	else \
+	  echo "check_floorplan rejected a three-lane database read as two lanes, as it must"; \
+	fi
+	@MOVE_ODB=$(RESULTS_DIR)/6_place.odb MOVED_ODB=$(RESULTS_DIR)/check_moved.odb \
+	  openroad -no_init -no_splash -exit tests/cases/move_macro.tcl > $(REPORTS_DIR)/check_moved.log 2>&1
+	@if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(RESULTS_DIR)/check_moved.odb \
+	    > $(REPORTS_DIR)/check_floorplan_moved.txt 2>&1; then \
+	  echo "check_floorplan passed a database with a macro off its place"; exit 1; \
+	elif ! grep -q "the floorplan places it at" $(REPORTS_DIR)/check_floorplan_moved.txt; then \
+	  echo "check_floorplan failed the moved macro, but not on its place"; exit 1; \
+	else \
+	  echo "check_floorplan rejected a database with a macro off its place, as it must"; \
+	fi
+
 # Clock gating edge counts on the RTL, and the same bench against faulty
 # copies of it, each of which must fail
-gating: eco_sources
+gating: eco_sources lanes3_sources
 	tests/gating/run.sh -w build/gating/rtl
 	tests/gating/run.sh -r $(ECO_SOURCES)/rtl -w build/gating/rtl_$(ECO_NAME)
+	tests/gating/run.sh -r $(LANES3_SOURCES)/rtl -w build/gating/rtl_lanes3
 
 gating_mutants:
 	tests/gating/mutants.sh build/gating/mutants
 
+# Load rule of the fabric's copy of the error capture word, on the RTL of 1.1
+# at the grade's 0.8 ns and on the three-lane derivative, and the same bench
+# against faulty copies of each, which must fail
+ERROR_CAPTURE_WORK ?= build/error_capture
+
+error_capture: grade_sources lanes3_sources
+	tests/error_capture/run.sh -s $(GRADE_SOURCES) -p 0.8 -w $(ERROR_CAPTURE_WORK)/rtl_1250mhz
+	tests/error_capture/run.sh -s $(LANES3_SOURCES) -w $(ERROR_CAPTURE_WORK)/rtl_lanes3
+
+error_capture_mutants: grade_sources lanes3_sources
+	tests/error_capture/mutants.sh -s $(GRADE_SOURCES) -p 0.8 -w $(ERROR_CAPTURE_WORK)/mutants_1250mhz
+	tests/error_capture/mutants.sh -s $(LANES3_SOURCES) -w $(ERROR_CAPTURE_WORK)/mutants_lanes3
+
 # Continuous integration: lock, RTL and bench of release 1.0, of the ECO's
-# patched copy and of the 1.25 GHz grade, with mutants and coverage of 1.0 and
-# of the grade, whose RTL and bench are the ECO's; clock gating; the grade's
-# flow through placement with the floorplan and scan check; the constraints
-# before routing, on the grade's placed database and on 1.0's synthesized
-# netlist. 1.0 shares every flow script with the grade, so only the grade is
-# placed here.
-ci:
-	signoff run signoff/eif.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
+# patched copy, of the 1.25 GHz grade and of the three-lane derivative, with
+# mutants and coverage of 1.0 and of the grade, whose RTL and bench are the
+# ECO's; the clock gating and error capture benches and their faulty copies;
+# the constraints before routing on the synthesized
+# netlists of 1.0 and of the grade; and the derivative's flow through
+# placement with the floorplan and scan check and the constraints on its
+# placed database. Every release shares the flow scripts, so only the
+# derivative is placed here, beside the function checks.
+CI_JOBS ?= 7
+ci: libs
+	@status=0; \
+	$(MAKE) --no-print-directory ci_function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci_flow || status=1; \
+	wait $$function || status=1; \
+	cat build/ci_function.log; \
+	exit $$status
+
+ci_function:
+	signoff run signoff/eif.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/ci
 	$(MAKE) eco_sources
-	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench -j $(NUM_THREADS) \
+	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench -j $(CI_JOBS) \
 	  --out build/signoff/ci-$(ECO_NAME)
 	$(MAKE) grade_sources
-	signoff run signoff/eif_1250mhz.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	signoff run signoff/eif_1250mhz.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out build/signoff/ci-1250mhz
+	$(MAKE) lanes3_sources
+	signoff run signoff/eif_lanes3.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci-lanes3
 	$(MAKE) gating
 	$(MAKE) gating_mutants
+	$(MAKE) error_capture
+	$(MAKE) error_capture_mutants
 	$(MAKE) synth
-	signoff run signoff/eif.toml --early $(RESULTS_DIR)/1_synth.v -j $(NUM_THREADS) --out build/signoff/ci-early
-	$(MAKE) grade_1250mhz_place
-	$(GRADE_MAKE) check
-	$(GRADE_MAKE) check_fail
-	signoff run signoff/eif_1250mhz.toml --early $(GRADE_RESULTS)/6_place.odb -j $(NUM_THREADS) \
+	signoff run signoff/eif.toml --early $(RESULTS_DIR)/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early
+	$(GRADE_MAKE) synth
+	signoff run signoff/eif_1250mhz.toml --early $(GRADE_RESULTS)/1_synth.v -j $(CI_JOBS) \
 	  --out build/signoff/ci-early-1250mhz
+
+ci_flow:
+	$(MAKE) lanes3_place
+	$(LANES3_MAKE) check
+	$(LANES3_MAKE) check_fail_lanes3
+	signoff run signoff/eif_lanes3.toml --early $(LANES3_RESULTS)/6_place.odb -j $(CI_JOBS) \
+	  --out build/signoff/ci-early-lanes3
 
 # Sign-off: release 1.0 to GDS with the signoff command and the project's own
 # checks, then the same for the release 1.1 ECO on its routed database, and
@@ -180,7 +234,7 @@ signoff_releases: gds
 	$(MAKE) eco_mtu_tags_signoff || status=1; \
 	exit $$status
 
-.PHONY: ci check_fail signoff signoff_releases placed_timing gating gating_mutants
+.PHONY: ci ci_function ci_flow check_fail check_fail_lanes3 signoff signoff_releases placed_timing gating gating_mutants error_capture error_capture_mutants
 
 include flow/views.mk
 

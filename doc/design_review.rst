@@ -7,7 +7,8 @@ core clock structure that signed off in release 1.0 replaced the plan's, so
 it was reviewed the same way, from the requirements and the specification's
 clocking and floorplan sections alone. The 1.25 GHz grade of release 2.0 was
 reviewed from the requirements and the specification's section on that grade
-alone, before its first run. Each
+alone, before its first run, and the three-lane derivative of release 3.0 from
+the requirements and its own section alone, before its first placement. Each
 row gives a case that failed against the plan, its severity, the fix now in
 ``doc/specification.rst``, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test=`` argument (``doc/testbench.rst``).
@@ -194,3 +195,61 @@ terms, the read cycle, hold at FF on the address and read-data paths after
 upsizing, the east output with the latest leaf, the port budgets, the
 insertion delay and skew, both reset lengths at 0.8 ns, the crossings in
 shift mode, the SRAM powers and the latency.
+
+Three-lane derivative
+---------------------
+
+The section on the three-lane derivative was read by one reviewer with the
+requirements and that section alone, and the kit's Liberty and LEF files.
+Three cases had been worked against the plan before (D1 to D3). The
+reviewer's cases follow (L1 to L8). The tree runs are recorded in
+``runs/lanes3_tree.rst``.
+
+====  =========  ====================================================  ========================================================  ===========================================
+Case  Severity   Failing case                                          Fix                                                       Covered by
+====  =========  ====================================================  ========================================================  ===========================================
+D1    serious    Release 1.0's tree scaled to 465 um gives about       The budget by level is written from the first tree on     clock report of T1 (released tree:
+                 359 ps at the latest sink, more with the larger       the placed derivative. That tree took 417.5 ps at SS on   417.5 ps placed, 410.5 ps at global
+                 sink count, and nothing measured the tree before      placement estimates, with a fourth level, and the         route) and of every later tree, and of
+                 the budget.                                           derivative's tree groups the level-1 buffers into         the final layout
+                                                                       regions fed by a spine along shortest paths.
+D2    serious    Unpadded, the sinks near the corner stay near 268     The budget has rows for the earliest sink, the latest     clock report at SS and FF, earliest and
+                 ps and the skew comes to about 90 ps.                 flop and the latest SRAM pin, early regions get SLVT      latest sinks named, flops and SRAM pins
+                                                                       delay buffers, and the clock report names the earliest    apart
+                                                                       and latest sinks by kind.
+D3    serious    Three staggered last pairs need 310 um against        The three port macros stand in one column, the middle     ``make check`` on the derivative's
+                 286 um, and a middle-row LAG reaches the outer rows   row's LAG east of it. The specification gives every       placement (with its bad-input cases) and
+                 unless it is centred.                                 macro's place, which the floorplan check holds.           global route of T1: no overflow
+L1    serious    The listed tree changes can't bring the latest        A BUFx12f at every SRAM clock pin is part of the          clock report of T1 and of every later
+                 sinks under 350 ps: the path through the centroid     structure. The level-1 buffers are grouped into regions   tree, and of the final layout
+                 has no detour to remove, delay buffers go only on     of at most 12 within 120 um, and each region is fed
+                 early branches, and the SRAM branches cost more       from a spine of trunk buffers along its shortest path
+                 than the flops' (188.6 against 163.4 ps).             from the pin, so the far corner has two buffer levels
+                                                                       below the spine instead of four below a root.
+L2    serious    With a BUFx4f at each 25 fF SRAM clock pin the        Holds as far as the limit goes. The constraints set no    clock report, which prints slew at SS and
+                 slew is 72 to 80 ps at SS, which passes 60 ps at TT   clock-path slew limit, so sign-off's 60 ps at TT at the   FF at every flop and SRAM clock pin
+                 and fails 60 ps at SS.                                registers is the bar. The BUFx12f of L1 takes the SRAM
+                                                                       pins to about 25 ps at SS.
+L3    minor      The stated areas give 51.7% utilization, not 53%.     The text says that the 53% counts the cells after the     ``scripts/utilization.tcl`` on the final
+                                                                       scan swap (5,379 um2), the taps and the macros.           layout
+L4    minor      Lane 1's east end was sized with the LAG's height     Corrected to 1,633 um2 (1,514 um2 outside the halo),      sign-off setup to ``out_*``
+                 (2,300 um2) and not with its third of the edge.       shared with about 109 pins of lanes 0 and 2.
+L5    minor      From x 155.3 to 192.8 um every y is inside a macro    The wall, its crossing nets (about 1,900 on M6) and the   global route of T1 without overflow,
+                 or its halo, so no cell can sit on any path between   middle lane's LAG address row (405 ps) are in the         sign-off slack and electrical checks
+                 the west and east halves.                             section.
+L6    minor      The SRAM rows rest on a typical-only view and were    The rows are marked as estimates, with the margin at      sign-off slack, whose note marks the SRAM
+                 not marked as estimates.                              1.4 times the typical delay (605 and 525 ps).             paths as estimates
+L7    minor      A copy 3 read command can't get a zero-wait ERROR     Holds: the interface already gives a command write one    bench run ahb at three lanes (copy 3)
+                 from data that arrives in the data phase.             wait state and then the two-cycle ERROR.
+L8    minor      The alternative floorplan was rejected for moving     Corrected: it does not fit, since VRF bank 0 would        ``make check`` on the derivative
+                 the middle row into its ingress logic, but it puts    start at x = -7.3 um.
+                 VRF bank 0 outside the die.
+====  =========  ====================================================  ========================================================  ===========================================
+
+The reviewer also recomputed figures that hold: the macro area and the
+outline, every macro inside the core and on the 48 nm grid, the channels,
+gaps and bands, the pin counts and pitches, the row sums of the budgets, the
+east output with the keep-out, the BUFx12f saving (21.4 ps at SS), the power
+(about 135 to 139 mW) and drop (about 0.84% on VDD), the scan chain lengths,
+the latency and the write cost. The lane field of ERROR_CAPTURE (bits 17:16)
+holds lanes 0 to 2.

@@ -3,7 +3,12 @@
 
 export VIEWS_DIR ?= build/views
 export VIEWS_WORK = $(RESULTS_DIR)/views_work
+# Each outline has its own committed pin order
+ifeq ($(LANES),3)
+PIN_ORDER := views/pin_order_lanes3.csv
+else
 PIN_ORDER := views/pin_order.csv
+endif
 VIEW_NAMES := clock_report.txt eif.gds eif.lef eif.v eif_ff.lib eif_ff.spef eif_func_ff.sdc eif_func_ss.sdc \
   eif_shift_ff.sdc eif_shift_ss.sdc eif_ss.lib eif_ss.spef pin_order.csv
 STA := sta -no_init -no_splash -exit

@@ -16,7 +16,7 @@ lanes3_sources:
 	@RESULTS_DIR=$(LANES3_RESULTS) REPORTS_DIR=$(LANES3_RESULTS)/reports \
 	  $(STAGE) 0_sources $(LANES3_SOURCES)/rtl/eif_lane.sv $(LANES3_PATCHES) $(BASE_RTL_FILES) $(BASE_BENCH_FILES) -- \
 	  bash -c 'rm -rf $(LANES3_SOURCES) && mkdir -p $(LANES3_SOURCES) && cp -r rtl model tb $(LANES3_SOURCES) \
-	    && for patch in $(LANES3_PATCHES); do patch -d $(LANES3_SOURCES) -p1 --quiet < $$patch || exit 1; done'
+	    && for patch in $(LANES3_PATCHES); do patch -d $(LANES3_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done'
 
 # The Liberty copies are made here first, so that the derivative built beside
 # another release never reads one that the other is writing
