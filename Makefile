@@ -222,9 +222,16 @@ ci_flow:
 
 # Sign-off: release 1.0 to GDS with the signoff command and the project's own
 # checks, then the same for the release 1.1 ECO on its routed database, and
-# for the 1.25 GHz grade; every part runs, and each target fails if any of its
-# parts fails. With make -j2 the grade is built beside release 1.0.
-signoff: signoff_releases grade_1250mhz_signoff
+# for the 1.25 GHz grade and the three-lane derivative; every part runs, and
+# each target fails if any of its parts fails. With make -j2 the grade and
+# the derivative are built beside release 1.0, one after the other.
+signoff: signoff_releases signoff_new
+
+signoff_new: gds grade_1250mhz
+	@status=0; \
+	$(MAKE) --no-print-directory grade_1250mhz_signoff || status=1; \
+	$(MAKE) --no-print-directory lanes3_signoff || status=1; \
+	exit $$status
 
 signoff_releases: gds
 	@status=0; \
@@ -234,7 +241,7 @@ signoff_releases: gds
 	$(MAKE) eco_mtu_tags_signoff || status=1; \
 	exit $$status
 
-.PHONY: ci ci_function ci_flow check_fail check_fail_lanes3 signoff signoff_releases placed_timing gating gating_mutants error_capture error_capture_mutants
+.PHONY: ci ci_function ci_flow check_fail check_fail_lanes3 signoff signoff_releases signoff_new placed_timing gating gating_mutants error_capture error_capture_mutants
 
 include flow/views.mk
 
