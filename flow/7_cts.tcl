@@ -323,12 +323,15 @@ puts [format "cts: %d loads on the tree root, at (%.1f, %.1f) um, trunk %.1f um 
   [llength $root_loads] $end_x $end_y $trunk_length $stages]
 
 # Spine
-# The regions hang on a rectilinear shortest-path tree from the clock pin. The
-# two open nodes whose common lower-left corner lies farthest from the pin
-# merge at that corner, until one is left. Every edge runs north and then
-# east, and a trunk buffer stands wherever the path from the pin crosses a
-# multiple of the trunk step, so each region is reached along a shortest
-# path with the fewest buffers that the step allows.
+# A main line of trunk buffers runs from the clock pin north along the west
+# end, east in the highest logic band below the farthest region and north to
+# it. Every other region has a rib of its own: a tap buffer beside the last
+# main-line buffer south-west of the region, then trunk buffers every step
+# on the same kind of path. The taps of one main-line buffer hang on a hub buffer beside it, so
+# that each main-line net carries one segment and one hub. A net that fed
+# three 65 um branches took 45 to 51 ps a stage on global routes, and one
+# that fed eight taps 30 ps, against 28 ps for one segment. Every region is
+# still reached along a shortest path.
 proc spine_buffer {name x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -342,12 +345,13 @@ proc spine_buffer {name x y input} {
   return $buffer
 }
 
-# Walks one edge from (x, y), buffering every step along the path, and
-# returns the net and the distance since the last buffer at its end
-proc spine_edge {x y to_x to_y net since} {
+# Buffers one path from (x, y) north to turn_y, east to to_x and north to
+# to_y, every step counted from the last buffer, and returns the net at its
+# end
+proc spine_path {x y turn_y to_x to_y net since} {
   upvar trunk_insts trunk_insts trunk_nets trunk_nets
   set step $::env(CTS_TRUNK_STEP_UM)
-  foreach {axis length} [list y [expr {$to_y - $y}] x [expr {$to_x - $x}]] {
+  foreach {axis length} [list y [expr {$turn_y - $y}] x [expr {$to_x - $x}] y [expr {$to_y - $turn_y}]] {
     while {$since + $length >= $step} {
       set move [expr {$step - $since}]
       set length [expr {$length - $move}]
@@ -364,68 +368,113 @@ proc spine_edge {x y to_x to_y net since} {
     }
     set since [expr {$since + $length}]
     if {$axis eq "y"} {
-      set y $to_y
+      set y [expr {$y + $length}]
+    } else {
+      set x [expr {$x + $length}]
     }
   }
-  return [list $net $since]
+  return $net
 }
 
-proc spine_node {node x y net since} {
-  upvar node_xy node_xy node_children node_children node_sink node_sink trunk_insts trunk_insts trunk_nets trunk_nets
-  lassign [dict get $node_xy $node] to_x to_y
-  lassign [spine_edge $x $y $to_x $to_y $net $since] net since
-  if {[dict exists $node_sink $node]} {
-    set iterm [dict get $node_sink $node]
-    $iterm disconnect
-    $iterm connect $net
-    return
+# Logic bands
+# A path runs east in the band between two macro rows where it can, so that
+# its buffers stand on rows and not on a macro. The bands lie midway between
+# the rows of the first column of macros.
+proc band_centres {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  set west ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$west eq "" || [$box xMin] < $west} {
+        set west [$box xMin]
+      }
+    }
   }
-  foreach child [dict get $node_children $node] {
-    spine_node $child $to_x $to_y $net $since
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $west} {
+      set box [$inst getBBox]
+      lappend rows [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
   }
+  set rows [lsort -real -index 0 $rows]
+  set centres {}
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    lappend centres [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+  return $centres
+}
+
+# The highest band centre from y up to to_y, or y itself
+proc band_turn {centres y to_y} {
+  set turn $y
+  foreach centre $centres {
+    if {$centre >= $y && $centre <= $to_y} {
+      set turn $centre
+    }
+  }
+  return $turn
 }
 
 set trunk_nets [list $tree_root]
 set trunk_insts {}
 if {$regions} {
-  set node_xy {}
-  set node_sink {}
-  set node_children {}
-  set open {}
-  set node 0
+  set region_list {}
+  set far {}
   foreach iterm $root_loads {
     lassign [iterm_center $iterm] x y
-    dict set node_xy $node [list [expr {max($west_x, double($x) / $dbu)}] [expr {max($start_y, double($y) / $dbu)}]]
-    dict set node_sink $node $iterm
-    lappend open $node
-    incr node
+    set region [list $iterm [expr {max($west_x, double($x) / $dbu)}] [expr {max($start_y, double($y) / $dbu)}]]
+    lappend region_list $region
+    if {![llength $far] || [lindex $region 1] + [lindex $region 2] > [lindex $far 1] + [lindex $far 2]} {
+      set far $region
+    }
   }
-  while {[llength $open] > 1} {
-    set best ""
-    foreach a $open {
-      lassign [dict get $node_xy $a] ax ay
-      foreach b $open {
-        if {$b <= $a} {
-          continue
-        }
-        lassign [dict get $node_xy $b] bx by
-        set reach [expr {min($ax, $bx) + min($ay, $by)}]
-        if {$best eq "" || $reach > [lindex $best 0]} {
-          set best [list $reach $a $b [expr {min($ax, $bx)}] [expr {min($ay, $by)}]]
-        }
+
+  # Main line, with its first buffer at the pin so that the input buffer
+  # drives no long wire
+  set centres [band_centres]
+  lassign $far far_iterm far_x far_y
+  set end [spine_path $west_x $start_y [band_turn $centres $start_y $far_y] $far_x $far_y $tree_root \
+    $::env(CTS_TRUNK_STEP_UM)]
+  set main $trunk_insts
+  $far_iterm disconnect
+  $far_iterm connect $end
+
+  # Ribs
+  set hubs {}
+  foreach region $region_list {
+    lassign $region iterm x y
+    if {$iterm eq $far_iterm} {
+      continue
+    }
+    set tap_from [lindex $main 0]
+    foreach buffer $main {
+      lassign [$buffer getLocation] bx by
+      if {$bx <= $x * $dbu + 1 && $by <= $y * $dbu + 1} {
+        set tap_from $buffer
       }
     }
-    lassign $best - a b x y
-    dict set node_xy $node [list $x $y]
-    dict set node_children $node [list $a $b]
-    set open [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $open $a] $b]
-    lappend open $node
-    incr node
+    lassign [$tap_from getLocation] bx by
+    set bx [expr {double($bx) / $dbu}]
+    set by [expr {double($by) / $dbu}]
+    if {![dict exists $hubs $tap_from]} {
+      set hub [spine_buffer clock_trunk_[llength $trunk_insts] $bx $by [[$tap_from findITerm Y] getNet]]
+      lappend trunk_insts $hub
+      lappend trunk_nets [[$hub findITerm Y] getNet]
+      dict set hubs $tap_from $hub
+    }
+    set hub [dict get $hubs $tap_from]
+    set tap [spine_buffer clock_trunk_[llength $trunk_insts] $bx $by [[$hub findITerm Y] getNet]]
+    lappend trunk_insts $tap
+    lappend trunk_nets [[$tap findITerm Y] getNet]
+    set net [spine_path $bx $by [band_turn $centres $by $y] $x $y [[$tap findITerm Y] getNet] 0.0]
+    $iterm disconnect
+    $iterm connect $net
   }
-  # The first buffer stands at the pin, so that the input buffer drives no
-  # long wire.
-  spine_node [lindex $open 0] $west_x $start_y $tree_root $::env(CTS_TRUNK_STEP_UM)
-  puts [format "cts: spine of %d buffers to %d regions" [llength $trunk_insts] [llength $root_loads]]
+  puts [format "cts: spine of %d buffers, %d on the main line, to %d regions" [llength $trunk_insts] [llength $main] \
+    [llength $region_list]]
 }
 
 # Trunk buffers
@@ -529,9 +578,9 @@ proc branch_latest {net arrivals} {
 
 # insert_buffer times the design after every buffer, which takes about a
 # second each here, so the delay chains are built in the database directly.
-proc delay_pin {iterm count} {
+proc delay_pin {iterm count cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set master [[ord::get_db] findMaster $cell]
   lassign [[$iterm getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
     set name clock_delay_[incr ::delay_index]
@@ -548,9 +597,26 @@ proc delay_pin {iterm count} {
 }
 set ::delay_index 0
 
+# Regions are balanced on global routes. On placement estimates the spine
+# looked 40 to 50 ps earlier than on its routes, against 10 ps for the
+# balanced tree, and the routed skew reached 75 ps. The delay buffers go
+# beside the pins that they drive, so the routes stay valid.
+set parasitics -placement
+if {$regions} {
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route
+  set parasitics -global_routing
+}
+
 # The target is the latest register of each clock before balancing, SRAMs
 # left out, and stays fixed over the rounds.
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 foreach clock {core_clk fabric_clk} {
   set latest 0.0
   dict for {iterm time} [sink_arrivals $clock] {
@@ -560,12 +626,14 @@ foreach clock {core_clk fabric_clk} {
   }
   set targets($clock) $latest
 }
-# Regions are balanced first, twice, counting a delay buffer at its delay at
-# SS, since one region can be 150 ps early and the TT count would overshoot
-# that by half.
-set rounds [expr {$regions ? {regions regions gates leaves leaves} : {gates leaves leaves}}]
+
+# Regions are balanced first, in three rounds, counting a delay buffer at its
+# delay at SS, since one region can be 150 ps early and the TT count would
+# overshoot that by half. Their delay buffers are SLVT like the spine, so
+# that a padded region keeps its place at FF.
+set rounds [expr {$regions ? {regions regions regions gates leaves leaves} : {gates leaves leaves}}]
 foreach round $rounds {
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   set added 0
   set step [expr {$round eq "regions" ? $::env(CTS_REGION_DELAY_STEP_PS) : $::env(CTS_DELAY_STEP_PS)}]
   foreach clock {core_clk fabric_clk} {
@@ -603,7 +671,7 @@ foreach round $rounds {
       }
       set count [expr {int(($target - $latest) / $step)}]
       if {$count > 0} {
-        delay_pin $iterm $count
+        delay_pin $iterm $count [expr {$round eq "regions" ? $::env(CTS_REGION_DELAY_BUFFER) : $::env(CTS_DELAY_BUFFER)}]
         incr added $count
       }
     }

@@ -28,9 +28,16 @@ export CTS_LEVEL_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_LEVEL_FANOUT ?= 12
 export CTS_UPPER_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export CTS_UPPER_FANOUT ?= 4
-# Delay buffers that balance the branches, and the delay that one adds
+# Delay buffers that balance the branches, and the delay that one adds. The
+# derivative counts one at its delay at SS, since at 22 ps, its delay at TT,
+# a branch padded by two ended 20 ps after the latest unpadded one on global
+# routes.
 export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
-export CTS_DELAY_STEP_PS ?= 22
+ifeq ($(LANES),3)
+export CTS_DELAY_STEP_PS = 33
+else
+export CTS_DELAY_STEP_PS = 22
+endif
 # Regions: with a fanout above 0, the level-1 buffers of core_clk are grouped
 # into regions of that fanout within the diameter, each fed along a shortest
 # path from the clock pin by a spine of trunk buffers, and early regions get
@@ -44,7 +51,8 @@ export CTS_REGION_FANOUT = 0
 export CTS_SRAM_BUFFER = BUFx4f_ASAP7_75t_SL
 endif
 export CTS_REGION_DIAMETER_UM = 120
-export CTS_REGION_DELAY_STEP_PS = 33
+export CTS_REGION_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_REGION_DELAY_STEP_PS = 20
 # Removal margin at the reset synchronizer's asynchronous pins, for the change
 # from placement estimates to extraction
 export RESET_REMOVAL_MARGIN_PS ?= 30
@@ -101,7 +109,8 @@ BACKEND_SDC := constraints/eif_flow.sdc constraints/eif_func.sdc
 CTS_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @DONT_USE_CELLS @CTS_TRUNK_BUFFER @CTS_TRUNK_STEP_UM @CTS_TRUNK_WEST_UM \
   @CTS_ROOT_BUFFER @CTS_GATE_CELL @CTS_LEAF_BUFFER @CTS_SRAM_BUFFER @CTS_LEAF_FANOUT @CTS_LEAF_DIAMETER_UM @CTS_LEVEL_DIAMETER_UM @CTS_LEAF_REACH_UM \
   @CTS_LEVEL_BUFFER @CTS_LEVEL_FANOUT @CTS_UPPER_BUFFER @CTS_UPPER_FANOUT @CTS_DELAY_BUFFER @CTS_DELAY_STEP_PS @CTS_REGION_FANOUT @CTS_REGION_DIAMETER_UM \
-  @CTS_REGION_DELAY_STEP_PS @RESET_REMOVAL_MARGIN_PS \
+  @CTS_REGION_DELAY_BUFFER @CTS_REGION_DELAY_STEP_PS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
+  @GRT_LAYER_ADJUSTMENTS @RESET_REMOVAL_MARGIN_PS \
   @SETUP_SLACK_MARGIN_PS @HOLD_SLACK_MARGIN_PS @HOLD_BUFFER_MAX_PCT
 GROUTE_SETTINGS := @CLOCK_PERIOD_PS @FLOW_SDC @DONT_USE_CELLS @MIN_ROUTING_LAYER @MAX_ROUTING_LAYER @MIN_CLOCK_ROUTING_LAYER \
   @GRT_LAYER_ADJUSTMENTS @GRT_REPAIR_HOLD @SETUP_SLACK_MARGIN_PS @GRT_HOLD_MARGIN_PS @HOLD_BUFFER_MAX_PCT @REPAIR_SLEW_MARGIN_PCT
