@@ -976,38 +976,64 @@ cycle to 605 ps and the port read to 525 ps, both still inside the period.
 Clocking
 ~~~~~~~~
 
-The core clock keeps the released structure: a trunk of ``BUFx16f`` from the
-southwest pin, a root, three levels of SLVT buffers, leaf drivers for at most
-16 registers within 36 um, and a buffer at each SRAM clock pin. The targets
-are those of release 1.0: at most 350 ps of insertion delay and 80 ps of
-skew at SS and at FF, SRAM pins counted, and 60 ps of clock slew at the
-registers at TT.
+The targets are those of release 1.0: at most 350 ps of insertion delay and
+80 ps of skew at SS and at FF, SRAM pins counted, and 60 ps of clock slew at
+the registers at TT. The constraints set no clock-path slew limit, and the
+clock report prints the slew at SS and FF too.
 
-The farthest sinks are the lane 2 output registers near the northeast
-corner, about 465 um (Manhattan) from the clock pin against 380 um in
-release 1.0. At 0.42 ps/um of repeated ``BUFx16f`` that is 195 ps of line,
-and release 1.0's branching cost (323.0 - 0.42 x 380 = 163 ps) brings the
-latest sink to about 359 ps. About 45% more sinks raise the fanout per level
-of a three-level tree by about 13%, which could add 10 to 20 ps. Unpadded,
-the sinks near the corner stay near release 1.0's 268 ps, so the skew would be
-about 90 ps.
+The farthest sinks are near the northeast corner, about 465 um (Manhattan)
+from the clock pin against 380 um in release 1.0. At 0.42 ps/um of repeated
+``BUFx16f`` that is 195 ps of line, and release 1.0's branching cost
+(323.0 - 0.42 x 380 = 163 ps) brings the latest sink to about 359 ps. About
+45% more sinks raise the fanout per level of a three-level tree by about
+13%, which could add 10 to 20 ps. Unpadded, the sinks near the corner stay
+near release 1.0's 268 ps, so the skew would be about 90 ps.
 
-The budget by level is therefore written from the first tree on the placed
-derivative, with rows for the earliest sink, the latest flop and the latest
-SRAM pin at SS, and the clock report names the earliest and latest sinks at SS
-and FF. The changes weighed against that tree, in this order, are:
+The first tree on the placed derivative was release 1.0's structure as it
+stands (run T1, ``runs/lanes3_tree.rst``). Its levels double their diameter,
+so 1,038 leaf drivers over the larger core needed a fourth level, and on its
+global routes it reached 356.7 to 410.5 ps at SS with 53.8 ps of skew. The
+sinks latest were spread over the whole core, so the tree was balanced and
+too deep. A path through a root at the centroid has no detour on the way to
+the northeast, but it passes the root and four levels whose nets span the
+core, at 32 to 48 ps each on routes, where a repeated line takes 28.5 ps for
+64 um.
 
-* a ``BUFx12f`` in place of the ``BUFx4f`` at each SRAM clock pin, about
-  20 ps less on the SRAM branches;
-* branch points on the shortest path to the farthest sinks, so that the far
-  corner takes no detour through a centroid;
-* no delay buffer on the latest branch, and delay buffers on the early
-  branches near the corner, which cost no insertion delay and bring the skew
-  under 80 ps;
-* a keep-out of about 25 um at the northeast corner, which moves the
-  farthest registers about 25 um nearer the pin (about 10 ps) at the cost of
-  wire between the lane 2 output registers and their pins, which the 500 ps
-  output budget allows.
+The derivative's tree keeps the leaves and level 1 of release 1.0 and
+replaces the levels above them:
+
+* leaf drivers as in release 1.0, a copy of the clock gate or a leaf buffer
+  for at most 16 registers within 36 um, and a ``BUFx12f`` at each SRAM
+  clock pin in place of the ``BUFx4f``;
+* level 1 as in release 1.0, a ``BUFx12f`` for up to 12 leaf drivers within
+  100 um;
+* regions, a ``BUFx16f`` for up to 12 level-1 buffers within 120 um, 16 in
+  all;
+* a main line of ``BUFx16f`` every 65 um from the clock pin north along the
+  west end, east in the highest logic band below the farthest region and
+  north to it;
+* for every other region, a rib of its own on the same kind of path, from a
+  tap buffer beside the last main-line buffer south-west of it, the taps of
+  one main-line buffer on one hub buffer beside it.
+
+Every region is then reached along a shortest path, each main-line net is
+one segment with one hub, and the farthest region has two buffer levels
+below the line where release 1.0's far corner had a root and four. The
+logic bands lie midway between the macro rows (y 57.3 and 125.7 um), where
+the buffers stand on rows instead of being legalized off a macro. Early
+regions get SLVT ``BUFx4f`` delay buffers in front of them, balanced on a
+global route of the tree inside the tree stage, because placement estimates
+put such a spine 40 to 50 ps earlier than its routes. Clock gates and leaf
+buffers are then balanced as in release 1.0, with LVT delay buffers counted
+at 33 ps, their delay at SS. Releases 1.0 to 2.0 keep their tree, since the
+regions are off for two lanes.
+
+Of the changes weighed against the first tree, the ``BUFx12f`` at the SRAM
+pins, the shortest paths and the delay buffers only on early branches are
+taken. The keep-out of about 25 um at the northeast corner is not: the
+latest sinks of the derivative's tree are not at that corner, and it would
+have moved the lane 2 output registers away from their pins for about
+10 ps.
 
 Three lanes are taken only with a tree that meets 350 ps and 80 ps.
 
