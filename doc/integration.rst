@@ -115,6 +115,47 @@ release 1.1, with the specification's SRAM powers at full read rate of
 block's own static drop is given in ``runs/grade_1250mhz.rst`` and the
 README, and the chip's grid must leave room for it within the 3% per rail.
 
+Release 3.0, the three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 1.1's function with three lanes and 24 SRAMs, in an
+outline, floorplan, pin order and clock tree of its own. ``make
+views_lanes3`` writes its views into ``build/views_lanes3/`` from
+``build/eif_lanes3/6_final.odb``, with the same files and checks as above,
+and its committed pin order is ``views/pin_order_lanes3.csv``.
+
+The die is 290.358 x 183.060 um (53,153 um2) against 239.274 x 150.930 um
+for releases 1.0 to 2.0, so the pipe's floorplan must make room for it. The
+edges keep their roles and the pins keep their layers (M4 on the west and
+east edges, M5 on the north and south edges). Each lane's link lies on its
+own third of the west and east edges, lane 0 to the south:
+
+========  ====================================================  ========================
+Edge      Ports, in order from south to north                   Pin centres, die y (um)
+========  ====================================================  ========================
+west      ``core_clk``, ``core_rst_n``                          2.7 to 3.2
+west      lane 0: ``in_valid[0]``, ``in_ready[0]``,             10.4 to 64.8
+          ``in_desc[0]`` to ``in_desc[95]``
+west      lane 1: the same for bit 1 and ``in_desc[96]`` to    67.4 to 121.7
+          ``in_desc[191]``
+west      lane 2: the same for bit 2 and ``in_desc[192]`` to   124.3 to 178.6
+          ``in_desc[287]``
+east      lane 0: ``out_valid[0]``, ``out_mtu_exceeded[0]``,    3.3 to 60.6
+          ``out_parity_error[0]``, ``out_desc[0]`` to
+          ``out_desc[255]``
+east      lane 1: the same for bit 1 and ``out_desc[256]`` to  62.8 to 120.2
+          ``out_desc[511]``
+east      lane 2: the same for bit 2 and ``out_desc[512]`` to  122.4 to 179.8
+          ``out_desc[767]``
+========  ====================================================  ========================
+
+On the north edge the 89 AHB pins, ``fabric_clk``, ``fabric_rst_n`` and
+``irq`` lie between x 108.5 and 128.5 um, over the gap in the lane 2 macro
+row. On the south edge the 26 scan and test pins lie between x 109.8 and
+286.8 um. The register map is release 1.1's, and a read command for copy 3
+gets the ERROR response. The reset lengths, the port budgets, the AHB-Lite
+behaviour and the scan ports are those of release 1.0.
+
 Checks
 ~~~~~~
 

@@ -3,7 +3,7 @@ Babahoyo-EIF: ports and registers
 
 This is what the block shows at its pins and in its registers. Entry formats,
 the merge rule and the error kinds are in ``doc/specification.rst``. L is the
-number of lanes (2) and N the number of scan chains (12).
+number of lanes (2, and 3 in the derivative of release 3.0) and N the number of scan chains (12).
 
 Ports
 -----

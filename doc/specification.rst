@@ -215,8 +215,8 @@ the flag. Release 1.0 compared ``length`` alone with the merged MTU.
 
 The error capture register records the first descriptor in error to leave the
 block. Its table and kind are those of the first entry in error in walk order,
-and within one entry the lowest kind number applies. When both lanes deliver a
-descriptor in error in the same cycle, the lower lane is captured. The index is
+and within one entry the lowest kind number applies. When several lanes
+deliver a descriptor in error in the same cycle, the lowest lane is captured. The index is
 the number of the entry in error in its table. Later errors are not recorded
 until software clears the capture.
 
@@ -853,8 +853,7 @@ The register map is unchanged. The copy field of RCOMMAND (bits 17:16) takes
 response and starts nothing. A table write goes to all three copies at the
 same edge T+k, so it still drops ``in_ready`` on every lane for one cycle and
 costs each lane one descriptor. A read-back waits for a free slot in its own
-lane only. When several lanes deliver a descriptor in error in the same
-cycle, the lowest lane is captured.
+lane only.
 
 Scan
 ~~~~
@@ -1054,9 +1053,13 @@ Flow
 ``LANES=3`` selects the derivative. It builds release 1.1's patched RTL with
 the derivative's own patches (``derivatives/lanes3/``), which set the lane
 count of the RTL and of the reference model, from which the testbench takes
-its own. The floorplan, pin and tree stages take the lane count from the
-flow's settings. The ECO stage uses the 1.25 GHz grade's settings, with hold
-judged and repaired on the extraction of the routed block and kept wires cut
-inside their own pins joined, and also judges slew on the extraction instead
-of on placement estimates. Releases 1.0, 1.1 and 2.0 keep their settings and
-their databases.
+its own. No other RTL change was needed. The floorplan and pin stages take
+the lane count from the flow's settings, and the tree stage takes the
+regions, the ``BUFx12f`` at the SRAM pins and the delay count at SS from
+settings that only ``LANES=3`` turns on. The ECO stage uses the 1.25 GHz
+grade's settings, with hold judged and repaired on the extraction of the
+routed block and kept wires cut inside their own pins joined, and also
+judges slew on the extraction instead of on placement estimates
+(``ECO_SLEW_ON_EXTRACTION``). Releases 1.0, 1.1 and 2.0 keep their settings,
+and their tree and ECO stages give the same databases byte for byte as
+before.

@@ -81,7 +81,10 @@ their time stamps.
 
 The stage times below are the stage logs' end times less the end of the
 stage before, with the two chains side by side, so each stage shared the
-machine with one of the other chain.
+machine with one of the other chain, and other runs shared it too. They
+depend on that load. The same command in a fresh clone of ``443e692`` with an
+empty build folder, on an otherwise idle machine, gave the same verdicts and
+figures in 67 minutes, with each detailed route near 10 minutes.
 
 ==================  ==========  ==========  ==========
 Stage               1.0 (s)     1.1 (s)     2.0 (s)

@@ -56,6 +56,19 @@ H1-F   74c61b4 (18)  2        sign-off, 0.8 ns    +62.2     0         +4.4      
 B5     4c91271       2        CI, fresh clone     n/a       n/a       n/a          n/a       n/a      19 minutes, all pass              release_2_0.rst
 F13    c1c53d0 (19)  2        sign-off, stopped   n/a       n/a       +4.1 (2.0)   0         0        grade ECO with 1.0's settings     release_2_0.rst
 F14    a7a1001 (20)  2        sign-off, three     +62.2     0         +4.4         0         0        three SIGNOFF PASS, 2 h 3 min     release_2_0.rst
+T1-P   3344ead       3        placement           +218.5    0         -8.8 ideal   n/a       n/a      27,467 um2, 54%                   lanes3_tree.rst
+T1-C   3344ead       3        clock tree          +159.9    0         +9.5         n/a       n/a      released tree, 375.2 to 417.5 ps  lanes3_tree.rst
+T1-G   3344ead       3        global route        +125.2    0         +2.6 (2)     0         n/a      686,672 um, 356.7 to 410.5 ps     lanes3_tree.rst
+T2-C   3344ead (21)  3        clock tree, stopped n/a       n/a       n/a          n/a       n/a      upper fanout 6, same four levels  lanes3_tree.rst
+T3-C   3344ead (21)  3        clock tree          n/a       n/a       n/a          n/a       n/a      regions on a comb, 330.1 to 366.3 lanes3_tree.rst
+T4-C   3344ead (21)  3        clock tree          n/a       n/a       n/a          n/a       n/a      shortest-path spine, 337.2 to     lanes3_tree.rst
+                                                                                                      367.9 ps
+T5-G   3344ead (21)  3        global route        +91.2     0         +8.2 (2)     0         n/a      routed tree 346.2 to 426.1 ps     lanes3_tree.rst
+T6-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a          n/a       n/a      main line and ribs, 321.9 to      lanes3_tree.rst
+                                                                                                      397.5 ps, skew 75.6
+T7-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a          n/a       n/a      hubs, 330.7 to 403.3 ps           lanes3_tree.rst
+T8-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a          n/a       n/a      bands, routed balance, 348.6 to   lanes3_tree.rst
+                                                                                                      401.6 ps, skew 52.9
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -146,3 +159,10 @@ sign-offs. The hold figure is the grade's ECO stage's, extracted, at FF.
 1.25 GHz grade, each with its sign-off, clock report and checks. Every
 database equals the earlier run's byte for byte (F10, E2, H1). Slack is the
 grade's.
+
+(21) T2 to T8 are builds of the tree stage on T1's placement in a scratch
+folder, from working files between ``3344ead`` and ``3796857``, each judged
+by the clock report (T2 to T4 on placement estimates, T6 to T8 on a global
+route of their own database). T5 was also carried through the global-route
+stage in the build folder. The committed tree stage is T8's, with delay
+buffers counted at their delay at SS.

@@ -214,26 +214,31 @@ here.
 | `make checks` | the project's own checks: hold-buffer share, Vt mix, utilization, scan shift, four-state reset |
 | `make eco_mtu_tags` | release 1.1: the ECO's patched copy, its synthesis and the ECO stages on 1.0's routed database (`build/eif_mtu_tags/`) |
 | `make eco_mtu_tags_signoff` | the ECO, `signoff run signoff/eif_mtu_tags.toml`, its clock report and the project's checks |
-| `make gating` | the clock gating bench on the RTL of 1.0 and of the ECO (`make gating_mutants` on five faulty copies) |
+| `make gating` | the clock gating bench on the RTL of 1.0, of the ECO and of the derivative (`make gating_mutants` on five faulty copies) |
 | `make ci` | the test command (below) |
 | `make grade_1250mhz` | release 2.0, the 1.25 GHz grade, from synthesis to GDS in `build/eif_1250mhz/` (`make grade_1250mhz_place` through placement) |
 | `make grade_1250mhz_signoff` | the grade, `signoff run signoff/eif_1250mhz.toml`, its clock report and the project's checks |
 | `make views_1250mhz` | the hand-off views of release 2.0 in `build/views_1250mhz/`, each read back |
-| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, the ECO and its sign-off, and the grade and its sign-off, each with the clock report and the project's checks (`make -j2 signoff` builds the grade beside 1.0) |
-| `make LANES=3 place` | the three-lane variant, in `build/eif_lanes3/` |
+| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, the ECO and its sign-off, the grade and its sign-off, and the derivative and its sign-off, each with the clock report and the project's checks (`make -j2 signoff` builds the grade and then the derivative beside 1.0) |
+| `make lanes3` | release 3.0, the three-lane derivative, from synthesis to GDS in `build/eif_lanes3/` (`make lanes3_place` through placement) |
+| `make lanes3_signoff` | the derivative, `signoff run signoff/eif_lanes3.toml`, its clock report and the project's checks |
+| `make views_lanes3` | the hand-off views of release 3.0 in `build/views_lanes3/`, each read back |
+| `make error_capture` | the error capture bench on the RTL of the grade and of the derivative (`make error_capture_mutants` on the faulty copy of mutant 105) |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
---only lock,design,bench` on release 1.0, on the ECO's patched copy and on
-the grade, with mutants and coverage on 1.0 and on the grade, whose RTL and
-bench are the ECO's; the clock gating bench and its faulty copies; `signoff
-run --early` on 1.0's synthesized netlist; and the grade's flow through
-placement, the floorplan and scan check with its bad-input cases, and
-`signoff run --early` on the grade's placed database. Release 1.0 shares
-every flow script with the grade, so only the grade is placed in CI.
-`.ci/run` with an empty HOME passed in 19 minutes in a fresh clone of
-`4c91271` (run B5). `build/` may be a link to a cache folder and is not
-committed. A stage reruns when the content of its input files or its own
-settings change.
+--only lock,design,bench` on release 1.0, on the ECO's patched copy, on the
+grade and on the derivative, with mutants and coverage on 1.0 and on the
+grade, whose RTL and bench are the ECO's; the clock gating and error capture
+benches and their faulty copies; `signoff run --early` on the synthesized
+netlists of 1.0 and of the grade; and, beside those, the derivative's flow
+through placement, the floorplan and scan check with its bad-input cases,
+and `signoff run --early` on the derivative's placed database. Every release
+shares the flow scripts, so only the derivative is placed in CI. The grade's
+placement, which CI ran before, is trimmed for that reason: its floorplan is
+release 1.0's, which `make signoff` rebuilds and holds byte for byte, and
+its constraints are still checked before routing on its synthesized
+netlist. `build/` may be a link to a cache folder and is not committed. A
+stage reruns when the content of its input files or its own settings change.
 
 ## Layout of the repository
 
@@ -245,10 +250,11 @@ settings change.
 | `constraints/` | SDC for the functional and shift modes, and the flow's own |
 | `flow/` | one Tcl script per stage, settings and make fragments |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 2.0, and locked limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 2.0 and 3.0, and locked limits |
 | `eco/` | the ECOs on the released database: patches, scripts, make fragment |
 | `grades/` | the 1.25 GHz grade: its design description and make fragment |
+| `derivatives/` | the three-lane derivative: its patches, design description and make fragment |
 | `doc/` | specification, interface, design review, testbench, integration notes |
 | `runs/` | run table, run records, layout pictures |
-| `views/` | the committed pin order |
+| `views/` | the committed pin orders of the two-lane and three-lane outlines |
 | `tests/` | inputs and demonstrations for the project's own checks |
