@@ -253,3 +253,7 @@ east output with the keep-out, the BUFx12f saving (21.4 ps at SS), the power
 (about 135 to 139 mW) and drop (about 0.84% on VDD), the scan chain lengths,
 the latency and the write cost. The lane field of ERROR_CAPTURE (bits 17:16)
 holds lanes 0 to 2.
+
+The fixes of D2, D3 and L2 to L8 hold on the routed derivative (run T9). D1
+and L1 do not: the tree of T9 reaches 368.7 ps at SS against 350, with
+65.3 ps of skew, and the miss stands in ``signoff/pending`` with its cause.

@@ -130,24 +130,24 @@ edges keep their roles and the pins keep their layers (M4 on the west and
 east edges, M5 on the north and south edges). Each lane's link lies on its
 own third of the west and east edges, lane 0 to the south:
 
-========  ====================================================  ========================
-Edge      Ports, in order from south to north                   Pin centres, die y (um)
-========  ====================================================  ========================
-west      ``core_clk``, ``core_rst_n``                          2.7 to 3.2
-west      lane 0: ``in_valid[0]``, ``in_ready[0]``,             10.4 to 64.8
+========  ========================================================  ========================
+Edge      Ports, in order from south to north                       Pin centres, die y (um)
+========  ========================================================  ========================
+west      ``core_clk``, ``core_rst_n``                              2.7 to 3.2
+west      lane 0: ``in_valid[0]``, ``in_ready[0]``,                 10.4 to 64.8
           ``in_desc[0]`` to ``in_desc[95]``
-west      lane 1: the same for bit 1 and ``in_desc[96]`` to    67.4 to 121.7
+west      lane 1: the same for bit 1 and ``in_desc[96]`` to    6    7.4 to 121.7
           ``in_desc[191]``
-west      lane 2: the same for bit 2 and ``in_desc[192]`` to   124.3 to 178.6
+west      lane 2: the same for bit 2 and ``in_desc[192]`` to   1    24.3 to 178.6
           ``in_desc[287]``
-east      lane 0: ``out_valid[0]``, ``out_mtu_exceeded[0]``,    3.3 to 60.6
+east      lane 0: ``out_valid[0]``, ``out_mtu_exceeded[0]``,        3.3 to 60.6
           ``out_parity_error[0]``, ``out_desc[0]`` to
           ``out_desc[255]``
-east      lane 1: the same for bit 1 and ``out_desc[256]`` to  62.8 to 120.2
+east      lane 1: the same for bit 1 and ``out_desc[256]`` to  6    2.8 to 120.2
           ``out_desc[511]``
-east      lane 2: the same for bit 2 and ``out_desc[512]`` to  122.4 to 179.8
+east      lane 2: the same for bit 2 and ``out_desc[512]`` to  1    22.4 to 179.8
           ``out_desc[767]``
-========  ====================================================  ========================
+========  ========================================================  ========================
 
 On the north edge the 89 AHB pins, ``fabric_clk``, ``fabric_rst_n`` and
 ``irq`` lie between x 108.5 and 128.5 um, over the gap in the lane 2 macro
@@ -155,6 +155,30 @@ row. On the south edge the 26 scan and test pins lie between x 109.8 and
 286.8 um. The register map is release 1.1's, and a read command for copy 3
 gets the ERROR response. The reset lengths, the port budgets, the AHB-Lite
 behaviour and the scan ports are those of release 1.0.
+
+``core_clk`` still enters at the southwest corner, and its pin drives the
+first buffer of the tree's main line (a ``BUFx16f``, 2.3 to 2.8 fF from SS to
+FF, and its wire). In run T9 the insertion delay is 303.4 to 368.7 ps at SS
+and 202.9 to 262.9 ps at FF, with 65.3 and 60.0 ps of skew
+(``runs/clock_report_3_0.txt``), so the pipe's clock spine must allow for up
+to 369 ps at SS, against 323 ps for release 1.0, and the block misses the
+specification's 350 ps (README, Open). The mean arrival at the registers,
+from which the port budgets count, is 307.2 ps at SS and 208.8 ps at FF, and
+the port registers lie within 25.0 ps of it. ``fabric_clk`` arrives at
+162.3 to 207.7 ps at SS.
+
+Run T9 draws 141.0 mW at TT on the workload, 104.5 mW of it in the SRAMs (an
+estimate, since the SRAM views are typical only, with the specification's
+powers at full read rate of 1.2 mW per 256x64 macro and 2.4 mW per 256x128
+or 64x256 macro), against 92.4 mW for release 1.1. Its own static drop is
+0.79% on VDD (5.5 mV) and 0.62% on VSS, so the chip's grid keeps about 2.2%
+of the 3% per rail for itself, as for release 1.0.
+
+What differs from release 1.0 for the pipe: the outline and pin order above,
+the third lane's ports, a read-back copy 2, the clock arrival, the power and
+every view. The scan chains hold 831 core flops each in chains 0 to 9, 827
+in chain 10 and 584 fabric flops in chain 11, and every link still inverts,
+so chains 0 to 10 invert end to end and chain 11 does not.
 
 Checks
 ~~~~~~

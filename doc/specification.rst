@@ -828,20 +828,21 @@ chains. Every budget and load is that of release 1.0.
 Each lane's pins lie on its own third of the west and east edges, lane 0 to
 the south, beside that lane's macro row.
 
-==========  ====================================================  ==========================
-Edge        Order, south to north (west and east) or west to east  Span (die y or x, um)
-==========  ====================================================  ==========================
-west        ``core_clk``, ``core_rst_n``                          2.2 to 4.2
-west        lane l: ``in_valid[l]``, ``in_ready[l]``,              10.2 + 56.9 l to
-            ``in_desc[96l]`` to ``in_desc[96l+95]``                65.1 + 56.9 l
-east        lane l: ``out_valid[l]``, ``out_mtu_exceeded[l]``,     3.2 + 59.6 l to
-            ``out_parity_error[l]``, ``out_desc[256l]`` to         60.7 + 59.6 l
+==========  ========================================================  ==========================
+Edge        Order, south to north (west and east) or west to east      Span (die y or x, um)
+==========  ========================================================  ==========================
+west        ``core_clk``, ``core_rst_n``                              2.2 to 4.2
+west        lane l: ``in_valid[l]``, ``in_ready[l]``,                  10.2 + 56.9 l to
+            ``in_desc[96l]`` to ``in_desc[96l+95]``                    65.1 + 56.9 l
+east        lane l: ``out_valid[l]``, ``out_mtu_exceeded[l]``,         3.2 + 59.6 l to
+            ``out_parity_error[l]``, ``out_desc[256l]`` to             60.7 + 59.6 l
             ``out_desc[256l+255]``
-north       AHB inputs, ``fabric_clk``, AHB outputs, ``irq``       over the gap in the lane 2 row
-south       ``scan_en``, ``test_mode``, then ``scan_in[k]``,       from 30 um east of the
-            ``scan_out[k]`` for k = 0 to 11                        clock entry, outside the
-                                                                  pin channels
-==========  ====================================================  ==========================
+north       AHB inputs, ``fabric_clk``, AHB outputs, ``irq``, over    x 108.5 to 128.5
+            the gap in the lane 2 row
+south       ``scan_en``, ``test_mode``, then ``scan_in[k]``,           x 109.8 to 286.8
+            ``scan_out[k]`` for k = 0 to 11, from 30 um east of the
+            clock entry and outside the pin channels
+==========  ========================================================  ==========================
 
 That gives 777 pins on the east edge in 178.7 um, about 4.8 M4 tracks a pin.
 
@@ -1026,6 +1027,39 @@ put such a spine 40 to 50 ps earlier than its routes. Clock gates and leaf
 buffers are then balanced as in release 1.0, with LVT delay buffers counted
 at 33 ps, their delay at SS. Releases 1.0 to 2.0 keep their tree, since the
 regions are off for two lanes.
+
+The budget by level at SS is written from the first tree's figures. The
+two measured columns are the stage delays on the clock path to a register
+or SRAM pin of the far east end, as the timer gives them for the capture
+clock, on T1's global routes and on T9's extraction, so they are earlier
+than the late-derated arrivals of the clock report. The sink rows are the
+clock report's.
+
+=========================================  ===========  ============  ===========  ============
+Level                                      Cells        Budget (ps)   T1 (ps)      T9 (ps)
+=========================================  ===========  ============  ===========  ============
+pin and first buffer                       BUFx16f      25            24.7         22.5
+main line or rib, a 65 um stage            BUFx16f      28            28.5         19.4 to 34.2
+regions, root and levels above level 1     BUFx16f      25 (one)      32.4 to      20.2 to 20.9
+                                                                      47.8 (four)
+level 1, up to 12 leaf drivers             BUFx12f      35            21.6         22.2 to 67.4
+leaf driver, up to 16 registers            ICGx5        30            n/a          24.8 to 30.1
+SRAM clock buffer and its 25 fF pin        BUFx12f      30            37.3         26.4        
+                                           (T1 BUFx4f)
+region delay buffer, SLVT                  BUFx4f       13 each       none         12.8 to 18.3
+latest flop (clock report)                              350           410.5 GR     368.7
+latest SRAM clock pin (clock report)                    350           404.0 GR     345.7
+earliest sink (clock report)                            270           356.7 GR     303.4
+=========================================  ===========  ============  ===========  ============
+
+The latest sink's budget is seven line stages (196 ps), the pin (25), a
+region (25), level 1 (35), a leaf (30) and 30 ps of wire at the sinks and
+derate, 341 ps. T9 keeps the line, region and leaf rows, and its
+far branches arrive near 305 ps, but two things spend the rest. One
+level-1 buffer in front of the macro wall drives 13 loads on 31 fF and
+takes 67.4 ps. The regions were balanced on a global route inside the tree
+stage, and on the extraction the padded ones end up to 65 ps after the
+unpadded far ones, so the latest sinks are padded sinks.
 
 Of the changes weighed against the first tree, the ``BUFx12f`` at the SRAM
 pins, the shortest paths and the delay buffers only on early branches are

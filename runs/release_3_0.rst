@@ -49,3 +49,74 @@ after the unpadded far ones. The far branches themselves arrive near
 the extraction of the routed block, removing delay buffers where a region's
 latest sink is over the far regions', as a scripted ECO on the routed
 database, and to split level-1 nets by wire load rather than by count.
+
+A views run started with ``NUM_THREADS=4`` began to route the block again,
+because the thread count is one of the route stage's settings. It was
+stopped within a minute, before it wrote a database, and the stage's stamp
+was written again for the unchanged ``9_route.odb``. The detailed route's
+log was lost with it, and the figures above were read from that log while
+the stage ran.
+
+ECO stage
+---------
+
+The derivative's ECO stage judges slew and hold on the extraction and joins
+kept wires cut inside their own pins. On the extraction of the route::
+
+    eco: timed in 169 s, 0 max slew violators
+    eco: before func_slow  setup    44.2 hold     2.9 ps
+    eco: before func_fast  setup   345.3 hold    -2.0 ps
+    eco: 9 cut wires joined, 0 routed again
+    eco: nothing changed before the hold round, no route
+    eco: 27 flop and SRAM inputs under 5.0 ps of hold on the extraction, 0 other endpoints
+
+With no slew violator on the extraction, the first round repaired nothing
+and routed nothing, where the grade's first round had buffered 5 nets on
+placement estimates. The hold round put 27 delay buffers (2.0 um2) in front
+of flop inputs and routed 88 nets in one attempt, with 0 violations, in
+1,611 s. Its own timing afterwards read +44.7 ps of setup at SS and -0.9 ps
+of hold at FF, and the stage repairs hold only once, so the miss went on.
+
+Sign-off
+--------
+
+``signoff run signoff/eif_lanes3.toml`` on T9's database::
+
+    FAIL  slack        43 of 45 items passed, 369 s
+            fail hold/func/FF: -0.001396 ns (at least 0), ahb_hwdata[22] to command_write_data[86]/D; 2 of 22572 endpoints miss, by 0.002428 ns in all
+            fail hold/shift/FF: -0.001396 ns (at least 0), ahb_hwdata[22] to command_write_data[86]/D; 2 of 20034 endpoints miss, by 0.002428 ns in all
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL eif_lanes3 (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, among them clocks (registers on port paths within
+25.0 ps of the mean arrival, sign-off's skew 59.6 ps), electrical, power
+(141.0 mW at TT, 104.5 mW in the SRAMs, an estimate), IR drop (0.79% on VDD,
+0.62% on VSS), routing, DRC, LVS, crossings, equivalence, gatesim, mutants
+(90% and 95%) and coverage (100%). The worst paths of each mode and corner
+are in ``runs/worst_paths_3_0.txt``. The worst setup path is lane 1's VLAN
+read-back into the access engine's read register at the north edge
+(+44.7 ps). The record has no row, since no ``--record`` run was made on a
+database that misses its targets.
+
+The project's checks on the same database: hold buffers 7.27% of
+standard-cell area, SLVT 3.61% of cells, utilization 55.69%, scan shift
+through 12 chains and 9,721 flops, and the four-state reset on the patched
+RTL and the final netlist all pass. The clock report fails on the insertion
+delay alone (``runs/clock_report_3_0.txt``). ``make views_lanes3`` wrote every
+view and read it back, with the pin order equal to
+``views/pin_order_lanes3.csv`` and the shipped SDC within 0.001 ps of the
+project's constraints in both modes at SS and FF, and failed only on the
+clock report.
+
+==============================  ===============  ===============
+Figure                          T9 route         T9 sign-off
+==============================  ===============  ===============
+setup, func, SS                 +44.2 ps         +44.7 ps
+hold, func, FF                  -2.0 ps          -1.4 ps
+core_clk insertion, SS          368.7 ps         368.7 ps
+core_clk skew, SS and FF        65.3, 60.0 ps    65.3, 60.0 ps
+==============================  ===============  ===============
+
+Unchecked here: a whole ``make signoff`` of the four configurations from a
+clean checkout. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
+``3796857``, passed in 1,051 s while T9's tree stage ran beside it.

@@ -59,8 +59,8 @@ F14    a7a1001 (20)  2        sign-off, three     +62.2     0         +4.4      
 T1-P   3344ead       3        placement           +218.5    0         -8.8 ideal   n/a       n/a      27,467 um2, 54%                   lanes3_tree.rst
 T1-C   3344ead       3        clock tree          +159.9    0         +9.5         n/a       n/a      released tree, 375.2 to 417.5 ps  lanes3_tree.rst
 T1-G   3344ead       3        global route        +125.2    0         +2.6 (2)     0         n/a      686,672 um, 356.7 to 410.5 ps     lanes3_tree.rst
-T2-C   3344ead (21)  3        clock tree, stopped n/a       n/a       n/a          n/a       n/a      upper fanout 6, same four levels  lanes3_tree.rst
-T3-C   3344ead (21)  3        clock tree          n/a       n/a       n/a          n/a       n/a      regions on a comb, 330.1 to 366.3 lanes3_tree.rst
+T2-C   3344ead (21)  3        tree, stopped       n/a       n/a       n/a          n/a       n/a      upper fanout 6, same four levels  lanes3_tree.rst
+T3-C   3344ead (21)  3        clock tree          n/a       n/a       n/a          n/a       n/a      regions, comb, 330.1 to 366.3 ps  lanes3_tree.rst
 T4-C   3344ead (21)  3        clock tree          n/a       n/a       n/a          n/a       n/a      shortest-path spine, 337.2 to     lanes3_tree.rst
                                                                                                       367.9 ps
 T5-G   3344ead (21)  3        global route        +91.2     0         +8.2 (2)     0         n/a      routed tree 346.2 to 426.1 ps     lanes3_tree.rst
@@ -69,6 +69,13 @@ T6-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a       
 T7-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a          n/a       n/a      hubs, 330.7 to 403.3 ps           lanes3_tree.rst
 T8-R   3344ead (21)  3        tree, global route  n/a       n/a       n/a          n/a       n/a      bands, routed balance, 348.6 to   lanes3_tree.rst
                                                                                                       401.6 ps, skew 52.9
+T9-C   3796857       3        clock tree          +136.3    0         +6.1         n/a       n/a      main line and ribs, 5.83% hold    release_3_0.rst
+T9-G   3796857       3        global route        +58.4     0         +4.2 (2)     0         n/a      686,775 um, 336.8 to 399.2 ps     release_3_0.rst
+T9-D   3796857       3        detailed route      n/a       n/a       n/a          0         0        4 passes, 33 minutes, 303.4 to    release_3_0.rst
+                                                                                                      368.7 ps extracted
+T9-E   3796857       3        ECO stage           +44.7     0         -2.0, -0.9   0         0        27 delay buffers, one route       release_3_0.rst
+T9-F   3796857       3        sign-off            +44.7     0         -1.4         0         0        SIGNOFF FAIL, 27 pass, 141.0 mW   release_3_0.rst
+B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
