@@ -256,4 +256,4 @@ holds lanes 0 to 2.
 
 The fixes of D2, D3 and L2 to L8 hold on the routed derivative (run T9). D1
 and L1 do not: the tree of T9 reaches 368.7 ps at SS against 350, with
-65.3 ps of skew, and the miss stands in ``signoff/pending`` with its cause.
+65.3 ps of skew, and the miss stands in ``tb/pending`` with its cause.

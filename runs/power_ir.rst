@@ -23,7 +23,7 @@ and its lines for the two checks::
     figures: power_mw=95.127
 
 Every measured item passed on the copy. The only failures are the rows
-``eif:power`` and ``eif:ir`` of ``signoff/pending``, which still hold for the
+``eif:power`` and ``eif:ir`` of ``tb/pending``, which still hold for the
 flow's own database until a database without the naming clash is judged.
 
 Workload and power

@@ -51,9 +51,9 @@ Detailed route D1 converged in nine passes (7,795, 836, 625, 37, 4, 4, ...,
              core_area_um2=34447 cell_area_um2=4452.7 wire_length_um=3.3519e+05
 
 Every FAIL above but none of the OPEN items came from rows of
-``signoff/pending`` that named checks which passed on this run, so those
+``tb/pending`` that named checks which passed on this run, so those
 checks pass on the design. The OPEN items are the misses, each now in
-``signoff/pending``:
+``tb/pending``:
 
 * grid: the finish stage tied the supplies before it placed the fill, so
   853,728 filler supply pins were left on no net. The finish stage now

@@ -26,7 +26,7 @@ Release 2.0's is `runs/final_1250mhz_h1.png`, release 1.1's
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
 | 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (`runs/grade_1250mhz.rst`); all three releases SIGNOFF PASS in one `make -j2 signoff` from a clean checkout, run F14 at `a7a1001` (`runs/release_2_0.rst`) |
-| 3.0 | `3796857` (run T9) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | **not signed off**: SIGNOFF FAIL with 27 checks passing; hold misses by 1.4 ps at FF on two input paths, the record has no row yet, and the clock report's insertion delay is 368.7 ps against 350 (`signoff/pending`, `runs/release_3_0.rst`) |
+| 3.0 | `3796857` (run T9) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | **not signed off**: SIGNOFF FAIL with 27 checks passing; hold misses by 1.4 ps at FF on two input paths, the record has no row yet, and the clock report's insertion delay is 368.7 ps against 350 (`tb/pending`, `runs/release_3_0.rst`) |
 
 ## Status
 
@@ -47,7 +47,7 @@ stage up to date, then gave SIGNOFF PASS for 1.0 (29 checks) and for 1.1
 (30 checks, record included), and the clock report and every project check
 passed on both databases. The ECO added 145 cells, removed 75 and moved or
 resized none (`runs/eco_mtu_tags.rst`, worst paths in
-`runs/worst_paths_1_1.txt`). The pending lists hold no row of 1.0, 1.1 or
+`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, holds no row of 1.0, 1.1 or
 2.0.
 
 Release 2.0 is **signed off**: run H1, the grade's first full pass from
@@ -74,7 +74,7 @@ for the derivative yet. The clock report fails on insertion delay: 303.4 to
 368.7 ps at SS against 350, with 65.3 ps of skew, after three tree
 structures (`runs/lanes3_tree.rst`, `runs/release_3_0.rst`). Its cause is
 the balance of the regions, whose padded branches end up to 65 ps after the
-unpadded far ones on the extraction. Each miss stands in `signoff/pending`
+unpadded far ones on the extraction. Each miss stands in `tb/pending`
 with its figure and cause. Everything else passes on T9's database: setup
 (+44.7 ps at SS), electrical, clocks (ports within 25.0 ps of the mean),
 power, IR drop, routing, DRC, LVS, bench, gatesim, mutants, coverage and the
