@@ -47,8 +47,8 @@ stage up to date, then gave SIGNOFF PASS for 1.0 (29 checks) and for 1.1
 (30 checks, record included), and the clock report and every project check
 passed on both databases. The ECO added 145 cells, removed 75 and moved or
 resized none (`runs/eco_mtu_tags.rst`, worst paths in
-`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, holds no row of 1.0, 1.1 or
-2.0.
+`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, holds no row
+of 1.0, 1.1 or 2.0.
 
 Release 2.0 is **signed off**: run H1, the grade's first full pass from
 synthesis at 0.8 ns, passed every check of `signoff run
@@ -91,8 +91,9 @@ RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
 the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
 Release 1.1 changes the RTL only through `eco/mtu_tags/rtl.patch`,
 release 2.0 has no RTL change of its own, and release 3.0 only sets the
-lane count of its copy (`derivatives/lanes3/rtl.patch`). The outline is fixed: core
-234.954 x 146.610 um, die 239.274 x 150.930 um.
+lane count of its copy (`derivatives/lanes3/rtl.patch`). The outlines are
+fixed: core 234.954 x 146.610 um and die 239.274 x 150.930 um for releases
+1.0 to 2.0, core 286.038 x 178.740 um and die 290.358 x 183.060 um for 3.0.
 
 | Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 | Release 3.0, run T9 |
 |---|---|---|---|---|---|
@@ -128,7 +129,7 @@ skew for 1.0 and 1.1, 47.8 ps for 2.0 and 59.6 ps for 3.0. Runs are listed in [r
 
 ## Closed and open
 
-Closed:
+Closed, for releases 1.0 to 2.0 where an item names no release:
 
 - Specification, interface, design review, testbench and integration notes
   (`doc/`), with the clock structure and its budget by level against F8.
