@@ -117,6 +117,29 @@ core_clk insertion, SS          368.7 ps         368.7 ps
 core_clk skew, SS and FF        65.3, 60.0 ps    65.3, 60.0 ps
 ==============================  ===============  ===============
 
+The stage times of T9 at 8 threads, from the stage logs, with trials of
+the tree stage, equality reruns of the released stages and a CI run on the
+machine at the same time, so they depend on that load:
+
+==================  ========
+Stage               T9 (s)
+==================  ========
+synthesis           32
+scan swap           20
+floorplan           15
+pins                15
+power grid          122
+placement           312
+clock tree          537
+global route        1263
+detailed route      1970
+ECO stage           1691
+finish              131
+GDS                 19
+sign-off            1313
+==================  ========
+
 Unchecked here: a whole ``make signoff`` of the four configurations from a
 clean checkout. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
-``3796857``, passed in 1,051 s while T9's tree stage ran beside it.
+``3796857``, passed in 1,051 s while T9's tree stage ran beside it, and run
+B7, the same at ``cd40a82`` on an otherwise idle machine, in 987 s.

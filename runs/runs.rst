@@ -76,6 +76,7 @@ T9-D   3796857       3        detailed route      n/a       n/a       n/a       
 T9-E   3796857       3        ECO stage           +44.7     0         -2.0, -0.9   0         0        27 delay buffers, one route       release_3_0.rst
 T9-F   3796857       3        sign-off            +44.7     0         -1.4         0         0        SIGNOFF FAIL, 27 pass, 141.0 mW   release_3_0.rst
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
+B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with

@@ -209,7 +209,9 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   is 1, which only the derivative sets. In T9 its first round found no slew
   violator and routed nothing.
 - CI: `.ci/run` with an empty HOME passed in a fresh clone of `3796857` in
-  1,051 s (17.5 minutes, run B6), with T9's tree stage running beside it.
+  1,051 s (17.5 minutes, run B6), with T9's tree stage running beside it,
+  and in a fresh clone of `cd40a82` in 987 s (16.5 minutes, run B7). Later
+  commits change only documents and records.
 
 Open:
 
