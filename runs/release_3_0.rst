@@ -77,6 +77,13 @@ of flop inputs and routed 88 nets in one attempt, with 0 violations, in
 1,611 s. Its own timing afterwards read +44.7 ps of setup at SS and -0.9 ps
 of hold at FF, and the stage repairs hold only once, so the miss went on.
 
+A trial of the same stage on T9's route with a hold margin of 10 ps (run
+T10-E, in a scratch folder) put 286 delay buffers in front of 282 inputs and
+routed 994 nets in one attempt, and its own timing afterwards still read
+-0.5 ps at FF, now at lane 2's ``r4_attributes`` registers instead of the
+AHB write data. A larger margin alone therefore moves the miss. The fix is a
+second hold round on the extraction of the first round's route.
+
 Sign-off
 --------
 

@@ -75,6 +75,7 @@ T9-D   3796857       3        detailed route      n/a       n/a       n/a       
                                                                                                       368.7 ps extracted
 T9-E   3796857       3        ECO stage           +44.7     0         -2.0, -0.9   0         0        27 delay buffers, one route       release_3_0.rst
 T9-F   3796857       3        sign-off            +44.7     0         -1.4         0         0        SIGNOFF FAIL, 27 pass, 141.0 mW   release_3_0.rst
+T10-E  d6cefa3 (22)  3        ECO stage, trial    +43.8     0         -0.5         0         0        margin 10 ps, 286 delay buffers   release_3_0.rst
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
@@ -174,3 +175,7 @@ by the clock report (T2 to T4 on placement estimates, T6 to T8 on a global
 route of their own database). T5 was also carried through the global-route
 stage in the build folder. The committed tree stage is T8's, with delay
 buffers counted at their delay at SS.
+
+(22) T10-E ran the derivative's ECO stage on T9's ``9_route.odb`` in a
+scratch folder with ``ECO_HOLD_MARGIN_PS=10`` on make's command line. Its
+database was not carried on.

@@ -226,7 +226,9 @@ Open:
   block as a scripted ECO, and to split level-1 nets by wire load.
 - Release 3.0's hold misses by 1.4 ps at FF on two paths from
   `ahb_hwdata[22]`, because the ECO stage repairs hold in one round and its
-  own timing after that round's route still read -0.9 ps.
+  own timing after that round's route still read -0.9 ps. A trial with a
+  10 ps margin (T10-E) still read -0.5 ps at other registers, so the fix is
+  a second round.
 - Release 3.0 has no row in `runs/signoff.csv`, which a `--record` run adds
   once the derivative meets its targets.
 - A whole `make signoff` of the four configurations from a clean checkout
