@@ -221,17 +221,14 @@ ci_flow:
 	  --out build/signoff/ci-early-lanes3
 
 # Sign-off: release 1.0 to GDS with the signoff command and the project's own
-# checks, then the same for the release 1.1 ECO on its routed database, and
-# for the 1.25 GHz grade and the three-lane derivative; every part runs, and
-# each target fails if any of its parts fails. With make -j2 the grade and
-# the derivative are built beside release 1.0, one after the other.
+# checks, then the same for the release 1.1 ECO on its routed database and
+# for the 1.25 GHz grade; beside them the three-lane derivative, whose build
+# is the longest. Every part runs, and each target fails if any of its parts
+# fails. With make -j2 the derivative is built beside the three releases.
 signoff: signoff_releases signoff_new
 
-signoff_new: gds grade_1250mhz
-	@status=0; \
-	$(MAKE) --no-print-directory grade_1250mhz_signoff || status=1; \
-	$(MAKE) --no-print-directory lanes3_signoff || status=1; \
-	exit $$status
+signoff_new: lanes3
+	@$(MAKE) --no-print-directory lanes3_signoff
 
 signoff_releases: gds
 	@status=0; \
@@ -239,6 +236,7 @@ signoff_releases: gds
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco_mtu_tags_signoff || status=1; \
+	$(MAKE) --no-print-directory grade_1250mhz_signoff || status=1; \
 	exit $$status
 
 .PHONY: ci ci_function ci_flow check_fail check_fail_lanes3 signoff signoff_releases signoff_new placed_timing gating gating_mutants error_capture error_capture_mutants

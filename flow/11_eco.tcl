@@ -1,6 +1,7 @@
 # ECO on the routed block: extracted timing in both modes, repair, incremental route
 source $::env(FLOW_DIR)/eco_scenes.tcl
 source $::env(FLOW_DIR)/eco_wires.tcl
+source $::env(FLOW_DIR)/eco_clock.tcl
 
 read_db $::env(RESULTS_DIR)/9_route.odb
 set block [ord::get_db_block]
@@ -110,7 +111,9 @@ dict for {scene figure} $before {
 # A database that meets setup and removal in every scene, hold with the
 # repair's margin, and has no slew violation passes unchanged, since each
 # repair costs a detailed route.
-set clean [expr {![llength $slew_before]}]
+# With ECO_CLOCK_BALANCE = 1 the regions of core_clk are balanced on this
+# extraction, so the database always goes through the repair.
+set clean [expr {![llength $slew_before] && !$::env(ECO_CLOCK_BALANCE)}]
 dict for {scene figure} $before {
   lassign $figure setup - hold - removal
   if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS) || ($removal ne "" && $removal < 0)} {
@@ -176,6 +179,14 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 remove_fillers
 global_route -start_incremental
+
+# Clock regions on the extraction (flow/eco_clock.tcl)
+if {$::env(ECO_CLOCK_BALANCE)} {
+  set clock_report [open_report 9_eco_clock.txt]
+  lassign [balance_regions $clock_report] removed added
+  close $clock_report
+  puts "eco: clock regions balanced on the extraction: $removed delay buffers removed, $added added"
+}
 
 # Slew and capacitance
 # Buffering here follows Steiner trees with the platform's RC. The global
@@ -464,136 +475,160 @@ proc delay_buffer_pin {iterm} {
 
 if {$::env(ECO_HOLD_ON_EXTRACTION)} {
   set margin $::env(ECO_HOLD_MARGIN_PS)
-  set ends {}
-  set delay_pins {}
-  set others {}
-  foreach end [find_timing_paths -path_delay min -scenes [scene_names] -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $margin] {
-    set pin [$end pin]
-    set name [get_full_name $pin]
-    set slack [sta::time_sta_ui [$end slack]]
-    if {[dict exists $ends $name]} {
-      set slack [expr {min($slack, [dict get $ends $name])}]
+  set hold_lines {}
+  # Rounds
+  # Each round buffers what the last extraction left under the margin and
+  # routes again. In run T9 one round left -1.4 ps at FF, since the route of
+  # the buffers moved other wires, so the derivative takes a second round
+  # (ECO_HOLD_ROUNDS).
+  for {set hold_round 1} {$hold_round <= $::env(ECO_HOLD_ROUNDS)} {incr hold_round} {
+    set ends {}
+    set delay_pins {}
+    set others {}
+    foreach end [find_timing_paths -path_delay min -scenes [scene_names] -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {[dict exists $ends $name]} {
+        set slack [expr {min($slack, [dict get $ends $name])}]
+      }
+      dict set ends $name $slack
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [delay_buffer_pin $iterm]} {
+        dict set delay_pins $name $slack
+      } else {
+        dict set others $name $slack
+      }
     }
-    dict set ends $name $slack
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [delay_buffer_pin $iterm]} {
-      dict set delay_pins $name $slack
+    puts [format "eco: %d flop and SRAM inputs under %.1f ps of hold on the extraction, %d other endpoints" \
+      [dict size $delay_pins] $margin [dict size $others]]
+
+    if {$hold_round == 1} {
+      set hold_report [open_report 9_eco_hold.txt]
     } else {
-      dict set others $name $slack
+      puts $hold_report ""
     }
-  }
-  puts [format "eco: %d flop and SRAM inputs under %.1f ps of hold on the extraction, %d other endpoints" \
-    [dict size $delay_pins] $margin [dict size $others]]
-
-  set hold_report [open_report 9_eco_hold.txt]
-  puts $hold_report [format "%-12s %12s %12s" scene setup hold]
-  dict for {scene figure} $after {
-    puts $hold_report [format "%-12s %12.1f %12.1f" $scene [lindex $figure 0] [lindex $figure 2]]
-  }
-  puts $hold_report "Slack in ps on the extraction after the first route, before the hold repair."
-  puts $hold_report ""
-  set hold_line [format "hold on the extraction: no flop or SRAM input under %.1f ps" $margin]
-
-  if {[dict size $delay_pins]} {
-    # Routed wires
-    # This session still holds the database that the route started from,
-    # without the new wires. Every signal wire of 9_eco.odb that differs is
-    # copied in and checked entry by entry, so that only the nets that the
-    # buffers touch are routed again.
-    proc wire_data {wire} {
-      set data {}
-      for {set i 0} {$i < [$wire length]} {incr i} {
-        lappend data [$wire getOpcode $i] [$wire getData $i]
-      }
-      return $data
+    puts $hold_report [format "%-12s %12s %12s" scene setup hold]
+    dict for {scene figure} $after {
+      puts $hold_report [format "%-12s %12.1f %12.1f" $scene [lindex $figure 0] [lindex $figure 2]]
     }
-
-    set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $::env(RESULTS_DIR)/9_eco.odb
-    set tech [ord::get_db_tech]
-    set routed_decoder [odb::dbWireDecoder]
-    set copied 0
-    foreach routed_net [[[$routed_db getChip] getBlock] getNets] {
-      set net [$block findNet [$routed_net getName]]
-      set routed_wire [$routed_net getWire]
-      if {[$routed_net isSpecial] || $routed_wire eq "NULL"
-          || ([$net getWire] ne "NULL" && [wire_data [$net getWire]] eq [wire_data $routed_wire])} {
-        continue
-      }
-      set records {}
-      foreach record [wire_records $routed_net $routed_decoder] {
-        set layer [$tech findLayer [[dict get $record layer] getName]]
-        dict set record layer $layer
-        if {[dict get $record rule] ne "NULL"} {
-          set rule [[dict get $record rule] getNonDefaultRule]
-          dict set record rule [[$block findNonDefaultRule [$rule getName]] getLayerRule $layer]
+    if {$hold_round == 1} {
+      puts $hold_report "Slack in ps on the extraction after the first route, before the hold repair."
+    } else {
+      puts $hold_report "Slack in ps on the extraction after hold round [expr {$hold_round - 1}], before round $hold_round."
+    }
+    puts $hold_report ""
+    set hold_line [format "hold on the extraction%s: no flop or SRAM input under %.1f ps" \
+      [expr {$hold_round > 1 ? ", round $hold_round" : ""}] $margin]
+    if {[dict size $delay_pins]} {
+      # Routed wires
+      # This session still holds the database that the route started from,
+      # without the new wires. Every signal wire of 9_eco.odb that differs is
+      # copied in and checked entry by entry, so that only the nets that the
+      # buffers touch are routed again.
+      proc wire_data {wire} {
+        set data {}
+        for {set i 0} {$i < [$wire length]} {incr i} {
+          lappend data [$wire getOpcode $i] [$wire getData $i]
         }
-        if {[dict exists $record via]} {
-          dict set record via [$tech findVia [[dict get $record via] getName]]
+        return $data
+      }
+
+      set routed_db [odb::dbDatabase_create]
+      odb::read_db $routed_db $::env(RESULTS_DIR)/9_eco.odb
+      set tech [ord::get_db_tech]
+      set routed_decoder [odb::dbWireDecoder]
+      set copied 0
+      foreach routed_net [[[$routed_db getChip] getBlock] getNets] {
+        set net [$block findNet [$routed_net getName]]
+        set routed_wire [$routed_net getWire]
+        if {[$routed_net isSpecial] || $routed_wire eq "NULL"
+            || ([$net getWire] ne "NULL" && [wire_data [$net getWire]] eq [wire_data $routed_wire])} {
+          continue
         }
-        lappend records $record
+        set records {}
+        foreach record [wire_records $routed_net $routed_decoder] {
+          set layer [$tech findLayer [[dict get $record layer] getName]]
+          dict set record layer $layer
+          if {[dict get $record rule] ne "NULL"} {
+            set rule [[dict get $record rule] getNonDefaultRule]
+            dict set record rule [[$block findNonDefaultRule [$rule getName]] getLayerRule $layer]
+          }
+          if {[dict exists $record via]} {
+            dict set record via [$tech findVia [[dict get $record via] getName]]
+          }
+          lappend records $record
+        }
+        write_wire_records $net $records
+        if {[wire_data [$net getWire]] ne [wire_data $routed_wire]} {
+          error "the copied wire of [$net getName] differs from 9_eco.odb"
+        }
+        incr copied
       }
-      write_wire_records $net $records
-      if {[wire_data [$net getWire]] ne [wire_data $routed_wire]} {
-        error "the copied wire of [$net getName] differs from 9_eco.odb"
+      odb::dbDatabase_destroy $routed_db
+      puts "eco: $copied routed wires copied from 9_eco.odb"
+
+      # Delay buffers
+      # A BUFx2 at the pin adds
+      # about 11 ps at FF, and each pin gets one for every 8 ps that it lacks
+      # to leave room for the wires that the next route moves. The names are
+      # hold<N>, as the resizer's, so that they count as hold buffers.
+      take_snapshot
+      set added {}
+      dict for {name slack} $delay_pins {
+        set count [expr {max(1, int(ceil(($margin - $slack) / 8.0)))}]
+        puts $hold_report [format "buffered  %-60s %6.1f ps, %d buffers" $name $slack $count]
+        set pin [get_pins $name]
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        for {set i 0} {$i < $count} {incr i} {
+          set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
+            -buffer_name hold -net_name hold_net]
+          lappend added [sta::sta_to_db_inst $buffer]
+        }
       }
-      incr copied
-    }
-    odb::dbDatabase_destroy $routed_db
-    puts "eco: $copied routed wires copied from 9_eco.odb"
+      legalize_new_cells $added
 
-    # Delay buffers
-    # A BUFx2 at the pin adds
-    # about 11 ps at FF, and each pin gets one for every 8 ps that it lacks
-    # to leave room for the wires that the next route moves. The names are
-    # hold<N>, as the resizer's, so that they count as hold buffers.
-    take_snapshot
-    set added {}
-    dict for {name slack} $delay_pins {
-      set count [expr {max(1, int(ceil(($margin - $slack) / 8.0)))}]
-      puts $hold_report [format "buffered  %-60s %6.1f ps, %d buffers" $name $slack $count]
-      set pin [get_pins $name]
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
-          -buffer_name hold -net_name hold_net]
-        lappend added [sta::sta_to_db_inst $buffer]
+      # Global and detailed route
+      # A net that only lost its wire gets no guide from an incremental global
+      # route, so the global route covers every net; the route session keeps
+      # guides only for the nets without wires.
+      set first_rerouted $rerouted
+      clear_wires $added $::env(ECO_JOIN_CUT_WIRES)
+      global_route -congestion_report_file $reports/9_eco_hold_congestion.rpt
+      set hold_attempts [route_written $::env(RESULTS_DIR)/9_eco.odb \
+        [expr {$hold_round == 1 ? "hold_route" : "hold_route_$hold_round"}]]
+      set hold_line [format "hold on the extraction[expr {$hold_round > 1 ? ", round $hold_round" : ""}]: %d flop and SRAM inputs under %.1f ps, %d delay buffers,\
+        %d nets routed again, %d cut wires joined, %d route attempts" [dict size $delay_pins] $margin \
+        [llength $added] [llength $rerouted] [dict get $counts joined] $hold_attempts]
+      set rerouted [concat $first_rerouted $rerouted]
+      incr attempts $hold_attempts
+      puts [format "eco: hold repaired and routed in %d s%s" [elapsed] \
+        [expr {$hold_round > 1 ? ", round $hold_round" : ""}]]
+
+      # Timing after the hold repair
+      extract $::env(RESULTS_DIR)/9_eco.odb
+      foreach scene [scene_names] {
+        read_spef -name $scene $spef
       }
+      file delete $spef
+      set after [scene_figures]
+      set slew_after [slew_violations]
     }
-    legalize_new_cells $added
-
-    # Global and detailed route
-    # A net that only lost its wire gets no guide from an incremental global
-    # route, so the global route covers every net; the route session keeps
-    # guides only for the nets without wires.
-    set first_rerouted $rerouted
-    clear_wires $added $::env(ECO_JOIN_CUT_WIRES)
-    global_route -congestion_report_file $reports/9_eco_hold_congestion.rpt
-    set hold_attempts [route_written $::env(RESULTS_DIR)/9_eco.odb hold_route]
-    set hold_line [format "hold on the extraction: %d flop and SRAM inputs under %.1f ps, %d delay buffers,\
-      %d nets routed again, %d cut wires joined, %d route attempts" [dict size $delay_pins] $margin \
-      [llength $added] [llength $rerouted] [dict get $counts joined] $hold_attempts]
-    set rerouted [concat $first_rerouted $rerouted]
-    incr attempts $hold_attempts
-    puts [format "eco: hold repaired and routed in %d s" [elapsed]]
-
-    # Timing after the hold repair
-    extract $::env(RESULTS_DIR)/9_eco.odb
-    foreach scene [scene_names] {
-      read_spef -name $scene $spef
+    lappend hold_lines $hold_line
+    if {![dict size $delay_pins]} {
+      break
     }
-    file delete $spef
-    set after [scene_figures]
-    set slew_after [slew_violations]
   }
   # Endpoints left
   dict for {name slack} $others {
     puts $hold_report [format "left      %-60s %6.1f ps" $name $slack]
   }
-  puts $hold_report $hold_line
+  foreach hold_line $hold_lines {
+    puts $hold_report $hold_line
+  }
   close $hold_report
 }
 

@@ -82,18 +82,26 @@ export ECO_REPAIR ?= 1
 # repaired on placement estimates.
 # They are set here and not taken from the environment, because the grade's
 # make runs below one for release 1.0 that exports its own values.
+# The derivative also balances its clock regions on the extraction before
+# the first route (flow/eco_clock.tcl) and repairs hold in two rounds.
 ifeq ($(SPEED_GRADE),1250mhz)
 export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
 export ECO_SLEW_ON_EXTRACTION = 0
+export ECO_CLOCK_BALANCE = 0
+export ECO_HOLD_ROUNDS = 1
 else ifeq ($(LANES),3)
 export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
 export ECO_SLEW_ON_EXTRACTION = 1
+export ECO_CLOCK_BALANCE = 1
+export ECO_HOLD_ROUNDS = 2
 else
 export ECO_HOLD_ON_EXTRACTION = 0
 export ECO_JOIN_CUT_WIRES = 0
 export ECO_SLEW_ON_EXTRACTION = 0
+export ECO_CLOCK_BALANCE = 0
+export ECO_HOLD_ROUNDS = 1
 endif
 
 # Detailed route
@@ -141,8 +149,9 @@ route: groute
 # incremental route
 eco: route
 	@$(STAGE) 9_eco $(RESULTS_DIR)/9_eco.odb $(RESULTS_DIR)/stamps/9_route flow/11_eco.tcl flow/eco_scenes.tcl flow/eco_route.tcl \
-	  flow/eco_wires.tcl \
-	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) @ECO_SLEW_ON_EXTRACTION -- \
+	  flow/eco_wires.tcl flow/eco_clock.tcl \
+	  flow/eco_extract.tcl constraints/eif_func.sdc constraints/eif_shift.sdc $(BACKEND_COMMON) $(ECO_SETTINGS) @ECO_SLEW_ON_EXTRACTION \
+	  @ECO_CLOCK_BALANCE @ECO_HOLD_ROUNDS @CTS_REGION_DELAY_BUFFER -- \
 	  $(OPENROAD) flow/11_eco.tcl
 
 finish: eco
