@@ -136,17 +136,17 @@ Edge      Ports, in order from south to north                       Pin centres,
 west      ``core_clk``, ``core_rst_n``                              2.7 to 3.2
 west      lane 0: ``in_valid[0]``, ``in_ready[0]``,                 10.4 to 64.8
           ``in_desc[0]`` to ``in_desc[95]``
-west      lane 1: the same for bit 1 and ``in_desc[96]`` to    6    7.4 to 121.7
-          ``in_desc[191]``
-west      lane 2: the same for bit 2 and ``in_desc[192]`` to   1    24.3 to 178.6
-          ``in_desc[287]``
+west      lane 1: the same for bit 1 and ``in_desc[96]``            67.4 to 121.7
+          to ``in_desc[191]``
+west      lane 2: the same for bit 2 and ``in_desc[192]``           124.3 to 178.6
+          to ``in_desc[287]``
 east      lane 0: ``out_valid[0]``, ``out_mtu_exceeded[0]``,        3.3 to 60.6
           ``out_parity_error[0]``, ``out_desc[0]`` to
           ``out_desc[255]``
-east      lane 1: the same for bit 1 and ``out_desc[256]`` to  6    2.8 to 120.2
-          ``out_desc[511]``
-east      lane 2: the same for bit 2 and ``out_desc[512]`` to  1    22.4 to 179.8
-          ``out_desc[767]``
+east      lane 1: the same for bit 1 and ``out_desc[256]``          62.8 to 120.2
+          to ``out_desc[511]``
+east      lane 2: the same for bit 2 and ``out_desc[512]``          122.4 to 179.8
+          to ``out_desc[767]``
 ========  ========================================================  ========================
 
 On the north edge the 89 AHB pins, ``fabric_clk``, ``fabric_rst_n`` and

@@ -1061,6 +1061,17 @@ takes 67.4 ps. The regions were balanced on a global route inside the tree
 stage, and on the extraction the padded ones end up to 65 ps after the
 unpadded far ones, so the latest sinks are padded sinks.
 
+The ECO stage therefore balances the regions once more, on the extraction
+of the routed block at SS. The latest sink of the regions without delay
+buffers (340.2 ps on T9's route) is the target, since nothing can move those
+regions. A padded region that ends later loses delay buffers, nearest to its
+region buffer first, until it ends at or before the target, and its other
+level-1 branches get back in front of their own buffers the whole delay
+buffers that they did not need to lose. On T9's route this removed 13 delay
+buffers and added 42. The level-1 nets near the added buffers were routed
+again, and the 67 ps net with them, so the sinks of region 9 ended up to
+30 ps earlier than predicted, and the earliest sink with them.
+
 Of the changes weighed against the first tree, the ``BUFx12f`` at the SRAM
 pins, the shortest paths and the delay buffers only on early branches are
 taken. The keep-out of about 25 um at the northeast corner is not: the
@@ -1094,6 +1105,9 @@ settings that only ``LANES=3`` turns on. The ECO stage uses the 1.25 GHz
 grade's settings, with hold judged and repaired on the extraction of the
 routed block and kept wires cut inside their own pins joined, and also
 judges slew on the extraction instead of on placement estimates
-(``ECO_SLEW_ON_EXTRACTION``). Releases 1.0, 1.1 and 2.0 keep their settings,
+(``ECO_SLEW_ON_EXTRACTION``). Before the first route it balances the
+clock regions on the extraction (``ECO_CLOCK_BALANCE``), and it repairs hold
+in two rounds (``ECO_HOLD_ROUNDS``), because the route of the first round's
+delay buffers moves other wires. Releases 1.0, 1.1 and 2.0 keep their settings,
 and their tree and ECO stages give the same databases byte for byte as
 before.

@@ -382,7 +382,7 @@ Mutant     Change                                                     Caught by
 27 (all)   reset value of lane 0's port ``marker`` inverted           the gating bench, as 24
 107        reset value of lane 0's port ``capture_pending``           the gating bench, as 100
 (control)  inverted
-26 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      nothing, equivalent in functional mode
+26 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      none can, equivalent (``make mutant_26``)
            reset
 =========  =========================================================  ==========================================
 
@@ -391,13 +391,26 @@ RTL (``tests/gating/run.sh -r build/eif_lanes3/src/rtl``) it probes lanes 0
 and 1 only, and it passes that RTL and fails copies of it with the changes
 of 19, 24 and 100, each at check a as above.
 
-Mutant 26 can't change anything outside test mode. The flop is clocked at
-every core edge and its only reader, ``r2_vlan_read``, is reset. After any
-fall of ``core_rst_n`` the synchronizer keeps the reset high for at least two
-edges, and by the second of them the stage valid bits are 0, so the flop
-reads 0 from then on, exactly as with its reset. Only in test mode, where
-``core_rst_n`` bypasses the synchronizer, can a pulse shorter than a cycle
-give a reset of one edge.
+Mutant 26 is equivalent to the design whenever the lane's reset lasts at
+least two edges. The flop is clocked at every core edge and its only reader,
+``r2_vlan_read``, is reset. By the second edge of a reset the stage valid
+bits are 0, so the flop reads 0 from then on, exactly as with its reset. A
+reset of one edge would let a stale VLAN read reach ``readback_taken``, but
+the specification's 16-cycle minimum of ``core_rst_n`` never gives one, in
+test mode either, where the pin bypasses the synchronizer.
+
+``make mutant_26`` (``tests/mutant_26/run.sh``) proves this with SymbiYosys
+on the derivative's RTL copy. A miter holds ``eif_lane`` and a copy made by
+script with that reset removed, on shared inputs, with the SRAM macros as
+blackboxes whose read data both copies share. Assuming the reset is high at
+the first edge and lasts at least two edges, k-induction (smtbmc with
+yices, depth 4, about 5 minutes) proves every lane output and every macro
+pin equal at every step. With the two-edge rule dropped, the same miter
+fails in 4 steps, on ``readback_taken``. A third task proves from
+``eif_reset_sync`` that the pin's rule gives the lane that reset, at depth
+16. The proofs leave out the first edge after power-up, before the reset
+reaches the lane, and they assume both copies start in the same state.
+``make lanes3_signoff`` runs the target, and CI does not.
 
 The bench does not check the assertion on the core's write data register
 that the timing exception on ``wd_in`` relies on, because it cannot reach

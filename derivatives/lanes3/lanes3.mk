@@ -1,5 +1,5 @@
 # Release 3.0: the three-lane derivative of release 1.1, included by the Makefile
-#   make lanes3 | lanes3_place | lanes3_signoff | views_lanes3
+#   make lanes3 | lanes3_place | lanes3_signoff | views_lanes3 | mutant_26
 
 LANES3_DIR := derivatives/lanes3
 LANES3_RESULTS := build/eif_lanes3
@@ -9,7 +9,7 @@ LANES3_PATCHES := eco/mtu_tags/rtl.patch eco/mtu_tags/model.patch eco/mtu_tags/t
   $(sort $(wildcard $(LANES3_DIR)/*.patch))
 LANES3_MAKE := $(MAKE) --no-print-directory LANES=3 SPEED_GRADE=1000mhz RESULTS_DIR=$(LANES3_RESULTS)
 
-.PHONY: lanes3_sources lanes3 lanes3_place lanes3_signoff views_lanes3
+.PHONY: lanes3_sources lanes3 lanes3_place lanes3_signoff views_lanes3 mutant_26
 
 # Patched copy of the RTL, model and bench
 lanes3_sources:
@@ -33,7 +33,13 @@ lanes3_signoff: lanes3
 	$(LANES3_MAKE) clock_report || status=1; \
 	$(LANES3_MAKE) checks CHECK_ODB=$(LANES3_RESULTS)/6_final.odb CHECK_DIR=build/checks_lanes3 \
 	  CHECK_RTL="$(addprefix $(LANES3_SOURCES)/,$(BASE_RTL_FILES))" || status=1; \
+	$(MAKE) --no-print-directory mutant_26 || status=1; \
 	exit $$status
+
+# Survivor 26 of the derivative's draw proved equivalent under the
+# specification's reset, and shown to differ after a one-edge reset
+mutant_26: lanes3_sources
+	tests/mutant_26/run.sh -s $(LANES3_SOURCES) -w build/mutant_26
 
 # Views of the derivative's routed database
 views_lanes3: lanes3
