@@ -478,9 +478,9 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
   set hold_lines {}
   # Rounds
   # Each round buffers what the last extraction left under the margin and
-  # routes again. In run T9 one round left -1.4 ps at FF, since the route of
-  # the buffers moved other wires, so the derivative takes a second round
-  # (ECO_HOLD_ROUNDS).
+  # routes again, until nothing is left or ECO_HOLD_ROUNDS have run. In run
+  # T9 one round left -1.4 ps at FF, since the route of the buffers moved
+  # other wires, so the derivative takes up to three.
   for {set hold_round 1} {$hold_round <= $::env(ECO_HOLD_ROUNDS)} {incr hold_round} {
     set ends {}
     set delay_pins {}
@@ -504,6 +504,24 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
     puts [format "eco: %d flop and SRAM inputs under %.1f ps of hold on the extraction, %d other endpoints" \
       [dict size $delay_pins] $margin [dict size $others]]
 
+    # Slew on the extraction
+    # With ECO_SLEW_ON_EXTRACTION = 1 each round also buffers the input pins
+    # over their slew limit on the last extraction, one buffer beside the pins
+    # of each net. In run T11-E the second hold round's route lengthened a
+    # scan enable net of 35 clock gates, whose slew rose from 291 to 322 ps at
+    # FF against 320.
+    set slew_groups {}
+    if {$::env(ECO_SLEW_ON_EXTRACTION)} {
+      foreach name $slew_after {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+          dict lappend slew_groups [[$iterm getNet] getName] $name
+        }
+      }
+      puts [format "eco: %d pins over their slew limit on the extraction, %d nets to buffer" \
+        [llength $slew_after] [dict size $slew_groups]]
+    }
+
     if {$hold_round == 1} {
       set hold_report [open_report 9_eco_hold.txt]
     } else {
@@ -521,7 +539,7 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
     puts $hold_report ""
     set hold_line [format "hold on the extraction%s: no flop or SRAM input under %.1f ps" \
       [expr {$hold_round > 1 ? ", round $hold_round" : ""}] $margin]
-    if {[dict size $delay_pins]} {
+    if {[dict size $delay_pins] || [dict size $slew_groups]} {
       # Routed wires
       # This session still holds the database that the route started from,
       # without the new wires. Every signal wire of 9_eco.odb that differs is
@@ -589,6 +607,22 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
           lappend added [sta::sta_to_db_inst $buffer]
         }
       }
+      set delay_count [llength $added]
+      dict for {net_name names} $slew_groups {
+        set pins [get_pins $names]
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+          set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+        }
+        puts $hold_report [format "slew      %-60s %d pins" $net_name [llength $pins]]
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+          -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+          -buffer_name slew -net_name slew_net]
+        lappend added [sta::sta_to_db_inst $buffer]
+      }
       legalize_new_cells $added
 
       # Global and detailed route
@@ -602,7 +636,7 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
         [expr {$hold_round == 1 ? "hold_route" : "hold_route_$hold_round"}]]
       set hold_line [format "hold on the extraction[expr {$hold_round > 1 ? ", round $hold_round" : ""}]: %d flop and SRAM inputs under %.1f ps, %d delay buffers,\
         %d nets routed again, %d cut wires joined, %d route attempts" [dict size $delay_pins] $margin \
-        [llength $added] [llength $rerouted] [dict get $counts joined] $hold_attempts]
+        $delay_count [llength $rerouted] [dict get $counts joined] $hold_attempts]
       set rerouted [concat $first_rerouted $rerouted]
       incr attempts $hold_attempts
       puts [format "eco: hold repaired and routed in %d s%s" [elapsed] \
@@ -617,8 +651,11 @@ if {$::env(ECO_HOLD_ON_EXTRACTION)} {
       set after [scene_figures]
       set slew_after [slew_violations]
     }
+    if {[dict size $slew_groups]} {
+      append hold_line [format ", %d slew buffers" [dict size $slew_groups]]
+    }
     lappend hold_lines $hold_line
-    if {![dict size $delay_pins]} {
+    if {![dict size $delay_pins] && ![dict size $slew_groups]} {
       break
     }
   }

@@ -83,7 +83,8 @@ export ECO_REPAIR ?= 1
 # They are set here and not taken from the environment, because the grade's
 # make runs below one for release 1.0 that exports its own values.
 # The derivative also balances its clock regions on the extraction before
-# the first route (flow/eco_clock.tcl) and repairs hold in two rounds.
+# the first route (flow/eco_clock.tcl) and repairs hold, and slew on the
+# extraction, in up to three rounds.
 ifeq ($(SPEED_GRADE),1250mhz)
 export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
@@ -95,7 +96,7 @@ export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
 export ECO_SLEW_ON_EXTRACTION = 1
 export ECO_CLOCK_BALANCE = 1
-export ECO_HOLD_ROUNDS = 2
+export ECO_HOLD_ROUNDS = 3
 else
 export ECO_HOLD_ON_EXTRACTION = 0
 export ECO_JOIN_CUT_WIRES = 0
