@@ -146,6 +146,68 @@ GDS                 19
 sign-off            1313
 ==================  ========
 
+Region balance on the extraction (run T11-E)
+--------------------------------------------
+
+T11-E ran the ECO stage of ``500fc8d`` on T9's ``9_route.odb`` in a scratch
+folder, with the regions balanced on the extraction before the first route
+(``flow/eco_clock.tcl``) and two hold rounds. The target is the latest sink
+of the regions without delay buffers, 340.2 ps at SS. From the stage's
+report (``9_eco_clock.txt``), in ps at SS:
+
+========================  =====  ========  ======  =======  =====  ==================
+Region                    Chain  Earliest  Latest  Removed  Added  Predicted latest
+========================  =====  ========  ======  =======  =====  ==================
+clock_region_core_clk_9   4      308.8     368.7   2        7      339.8
+clock_region_core_clk_6   8      338.0     359.4   2        3      338.1
+clock_region_core_clk_2   9      331.4     358.0   2        4      339.6
+clock_region_core_clk_1   10     330.4     355.7   1        0      339.7
+clock_region_core_clk_5   7      327.2     354.0   1        1      338.7
+clock_region_core_clk_7   5      317.1     347.3   1        3      339.6
+clock_region_core_clk_8   5      316.5     343.9   1        5      339.8
+clock_region_core_clk_10  2      315.5     343.2   1        6      338.4
+clock_region_core_clk_11  3      321.6     343.1   1        7      335.4
+clock_region_core_clk_13  1      308.7     341.2   1        6      337.7
+========================  =====  ========  ======  =======  =====  ==================
+
+The other six regions, four of them unpadded, stayed as they were. In all,
+13 delay buffers were removed and 42 added in front of level-1 buffers, and
+the first route took 1,939 s with 143 nets and 0 violations. The clock
+report on that route::
+
+    core_clk    SS       9166     281.9     343.7      61.8  304.7 to 338.2    lanes[2].u_lane.lag_entry[81]/CLK
+    core_clk    FF       9166     192.6     242.1      49.6  200.3 to 233.0    lanes[1].u_lane.lag_entry[72]/CLK
+
+The latest sink is 3.5 ps later than predicted, but the earliest is 17.5 ps
+earlier. The west branches of region 9 (level-1 buffers 67, 69 and 70)
+arrived up to 30 ps before the prediction. Their level-1 nets crossed the
+added buffers and were routed again, and the sinks below level-1 buffer 70,
+whose net took 67 ps on T9's route, came 28 ps earlier than the two removed
+delay buffers account for. Skew stays at 61.8 ps.
+
+The balance moved hold: the extraction after the first route read -17.1 ps
+at FF on 230 flop inputs. The first hold round put 270 delay buffers in
+front of them and routed 895 nets, in 1,966 s with its extraction, leaving -0.3 ps at FF on 14
+inputs. The second put 14 more and routed 48 nets. The stage's own timing
+at the end read +74.1 ps of setup at SS and +4.9 ps of hold at FF, and the
+stage took 6,175 s.
+
+On T11-E's final database the clock report passes (281.7 to 344.1 ps at SS,
+62.4 ps of skew, 192.4 to 242.1 ps and 49.7 ps at FF), and ``signoff run
+--only electrical,slack,clocks`` gave setup +74.1 ps at SS, hold +4.6 ps at
+FF, and clocks passing (registers on port paths within 25.1 ps of the
+mean). Electrical failed on two pins::
+
+    fail slew/func/FF: 2 pins over; worst lanes[1].u_lane.stage_gate[7].u_gate.drive4.u_icg_copy19/SE 0.3222 ns (at most 0.32), lanes[1].u_lane.stage_gate[7].u_gate.drive4.u_icg_copy18/SE 0.3204 ns (at most 0.32)
+
+Both are clock gate enables on ``net8605``, a scan enable net of 35 gates
+driven by a ``BUFx24``. After the first route that pin read 290.6 ps, so
+the hold rounds' routes lengthened the net by enough to add 32 ps. The ECO
+stage judged slew on the extraction only before the first route. It now
+buffers such pins in every hold round (``ECO_SLEW_ON_EXTRACTION``), one
+``BUFx4f`` beside the pins of each net, and the derivative takes up to
+three rounds.
+
 Unchecked here: a whole ``make signoff`` of the four configurations from a
 clean checkout. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
 ``3796857``, passed in 1,051 s while T9's tree stage ran beside it, and run

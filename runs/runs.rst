@@ -76,6 +76,9 @@ T9-D   3796857       3        detailed route      n/a       n/a       n/a       
 T9-E   3796857       3        ECO stage           +44.7     0         -2.0, -0.9   0         0        27 delay buffers, one route       release_3_0.rst
 T9-F   3796857       3        sign-off            +44.7     0         -1.4         0         0        SIGNOFF FAIL, 27 pass, 141.0 mW   release_3_0.rst
 T10-E  d6cefa3 (22)  3        ECO stage, trial    +43.8     0         -0.5         0         0        margin 10 ps, 286 delay buffers   release_3_0.rst
+T11-E  500fc8d (23)  3        ECO stage, trial    +74.1     0         +4.6         0         0        regions balanced, 13 removed, 42  release_3_0.rst
+                                                                                                      added, 281.7 to 344.1 ps, 2 slew
+                                                                                                      pins over
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
@@ -179,3 +182,8 @@ buffers counted at their delay at SS.
 (22) T10-E ran the derivative's ECO stage on T9's ``9_route.odb`` in a
 scratch folder with ``ECO_HOLD_MARGIN_PS=10`` on make's command line. Its
 database was not carried on.
+
+(23) T11-E ran the derivative's ECO stage of ``500fc8d`` on T9's
+``9_route.odb`` in a scratch folder, then the finish stage, the clock
+report and ``signoff run --only electrical,slack,clocks`` on its database.
+Slack and hold are sign-off's.

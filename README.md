@@ -272,7 +272,8 @@ Open:
 
 The project needs the machine's `signoff` command, which is its sign-off,
 together with Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, KLayout with its Python module, GNU make and Python 3. The
+Icarus Verilog, SymbiYosys with Yices (`make mutant_26` only), KLayout with
+its Python module, GNU make and Python 3. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and is not copied
 here.
 
@@ -292,9 +293,10 @@ here.
 | `make grade_1250mhz` | release 2.0, the 1.25 GHz grade, from synthesis to GDS in `build/eif_1250mhz/` (`make grade_1250mhz_place` through placement) |
 | `make grade_1250mhz_signoff` | the grade, `signoff run signoff/eif_1250mhz.toml`, its clock report and the project's checks |
 | `make views_1250mhz` | the hand-off views of release 2.0 in `build/views_1250mhz/`, each read back |
-| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, the ECO and its sign-off, the grade and its sign-off, and the derivative and its sign-off, each with the clock report and the project's checks (`make -j2 signoff` builds the grade and then the derivative beside 1.0) |
+| `make signoff` | release 1.0 to GDS and `signoff run signoff/eif.toml`, the ECO and its sign-off, the grade and its sign-off, and the derivative and its sign-off, each with the clock report and the project's checks (`make -j2 signoff` builds the derivative beside the three releases) |
 | `make lanes3` | release 3.0, the three-lane derivative, from synthesis to GDS in `build/eif_lanes3/` (`make lanes3_place` through placement) |
-| `make lanes3_signoff` | the derivative, `signoff run signoff/eif_lanes3.toml`, its clock report and the project's checks |
+| `make lanes3_signoff` | the derivative, `signoff run signoff/eif_lanes3.toml`, its clock report, the project's checks and `make mutant_26` |
+| `make mutant_26` | the formal check that survivor 26 of the derivative's draw is equivalent under the specified reset and differs after a one-edge reset (`tests/mutant_26/`, about 6 minutes) |
 | `make views_lanes3` | the hand-off views of release 3.0 in `build/views_lanes3/`, each read back |
 | `make error_capture` | the error capture bench on the RTL of the grade and of the derivative (`make error_capture_mutants` on the faulty copy of mutant 105) |
 
