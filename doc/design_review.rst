@@ -254,6 +254,10 @@ east output with the keep-out, the BUFx12f saving (21.4 ps at SS), the power
 the latency and the write cost. The lane field of ERROR_CAPTURE (bits 17:16)
 holds lanes 0 to 2.
 
-The fixes of D2, D3 and L2 to L8 hold on the routed derivative (run T9). D1
-and L1 do not: the tree of T9 reaches 368.7 ps at SS against 350, with
-65.3 ps of skew, and the miss stands in ``tb/pending`` with its cause.
+The fixes of D2, D3 and L2 to L8 hold on the routed derivative (run T9).
+D1 and L1 did not hold there: the tree of T9 reached 368.7 ps at SS against
+350, because the regions had been balanced on a global route and the padded
+ones ended up after the unpadded far ones on the extraction. With the
+regions balanced again on the extraction in the ECO stage, run T12 meets
+both at 281.7 to 344.1 ps at SS and 192.4 to 242.1 ps at FF, with 62.4 and
+49.7 ps of skew, and gives SIGNOFF PASS.

@@ -158,16 +158,16 @@ behaviour and the scan ports are those of release 1.0.
 
 ``core_clk`` still enters at the southwest corner, and its pin drives the
 first buffer of the tree's main line (a ``BUFx16f``, 2.3 to 2.8 fF from SS to
-FF, and its wire). In run T9 the insertion delay is 303.4 to 368.7 ps at SS
-and 202.9 to 262.9 ps at FF, with 65.3 and 60.0 ps of skew
+FF, and its wire). In run T12 the insertion delay is 281.7 to 344.1 ps at SS
+and 192.4 to 242.1 ps at FF, with 62.4 and 49.7 ps of skew
 (``runs/clock_report_3_0.txt``), so the pipe's clock spine must allow for up
-to 369 ps at SS, against 323 ps for release 1.0, and the block misses the
-specification's 350 ps (README, Open). The mean arrival at the registers,
-from which the port budgets count, is 307.2 ps at SS and 208.8 ps at FF, and
-the port registers lie within 25.0 ps of it. ``fabric_clk`` arrives at
-162.3 to 207.7 ps at SS.
+to 345 ps at SS, against 323 ps for release 1.0. The mean arrival at the
+registers, from which the port budgets count, is 298.9 ps at SS and 203.0 ps
+at FF, and the core port registers lie within 18.7 ps of it. ``fabric_clk``
+arrives at 161.0 to 207.0 ps at SS, its port registers within 25.1 ps of
+its mean of 167.4 ps.
 
-Run T9 draws 141.0 mW at TT on the workload, 104.5 mW of it in the SRAMs (an
+Run T12 draws 141.1 mW at TT on the workload, 104.5 mW of it in the SRAMs (an
 estimate, since the SRAM views are typical only, with the specification's
 powers at full read rate of 1.2 mW per 256x64 macro and 2.4 mW per 256x128
 or 64x256 macro), against 92.4 mW for release 1.1. Its own static drop is

@@ -1070,7 +1070,10 @@ level-1 branches get back in front of their own buffers the whole delay
 buffers that they did not need to lose. On T9's route this removed 13 delay
 buffers and added 42. The level-1 nets near the added buffers were routed
 again, and the 67 ps net with them, so the sinks of region 9 ended up to
-30 ps earlier than predicted, and the earliest sink with them.
+30 ps earlier than predicted, and the earliest sink with them. The routed
+block (run T12) has its sinks at 281.7 to 344.1 ps at SS and 192.4 to
+242.1 ps at FF, with 62.4 and 49.7 ps of skew, and its latest SRAM pin at
+338.4 ps.
 
 Of the changes weighed against the first tree, the ``BUFx12f`` at the SRAM
 pins, the shortest paths and the delay buffers only on early branches are
@@ -1107,7 +1110,8 @@ routed block and kept wires cut inside their own pins joined, and also
 judges slew on the extraction instead of on placement estimates
 (``ECO_SLEW_ON_EXTRACTION``). Before the first route it balances the
 clock regions on the extraction (``ECO_CLOCK_BALANCE``), and it repairs hold
-in two rounds (``ECO_HOLD_ROUNDS``), because the route of the first round's
-delay buffers moves other wires. Releases 1.0, 1.1 and 2.0 keep their settings,
+in up to three rounds (``ECO_HOLD_ROUNDS``), because the route of each
+round's delay buffers moves other wires. Each round also buffers the input
+pins that the last extraction puts over their slew limit. Releases 1.0, 1.1 and 2.0 keep their settings,
 and their tree and ECO stages give the same databases byte for byte as
 before.

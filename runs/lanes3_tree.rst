@@ -159,3 +159,17 @@ puts SLVT ``BUFx4f`` in front of the regions, which brought the FF skew to
 44.6 ps. Its latest sink at SS is a padded register of lane 0
 (``r2_pass[6]``), 5 ps after the latest unpadded one, because the leaf
 balancing counts an LVT delay buffer at its TT delay.
+
+Balance on the extraction
+-------------------------
+
+The main line with ribs (T9) missed at 368.7 ps on its extraction, where
+the padded regions ended up to 28 ps after the unpadded far ones. The
+fourth attempt keeps that tree and balances its regions once more in the
+ECO stage, on the extraction of the routed block, against the latest sink
+of the unpadded regions (``runs/release_3_0.rst``, runs T11-E and T12)::
+
+    core_clk    SS       9166     281.7     344.1      62.4  304.7 to 338.4    lanes[2].u_lane.lag_entry[81]/CLK
+    core_clk    FF       9166     192.4     242.1      49.7  200.2 to 233.2    lanes[1].u_lane.lag_entry[72]/CLK
+
+That meets 350 ps and 80 ps at both corners, so three lanes are taken.

@@ -208,7 +208,120 @@ buffers such pins in every hold round (``ECO_SLEW_ON_EXTRACTION``), one
 ``BUFx4f`` beside the pins of each net, and the derivative takes up to
 three rounds.
 
+Release build and sign-off (run T12)
+------------------------------------
+
+T12 is ``make lanes3 NUM_THREADS=8`` at ``e1a360f`` in T9's build folder.
+Every stage through detailed routing was up to date, since their files and
+settings had not changed since ``3796857``, so the build restarted at the
+ECO stage on T9's route. The stage repeated T11-E's region balance (13
+delay buffers removed, 42 added) and first hold round. The second round
+buffered 14 flop inputs and the two enable pins of ``net8605``, whose slew
+the first round's route had put over its limit::
+
+    eco: 2 pins over their slew limit on the extraction, 1 nets to buffer
+    hold on the extraction, round 2: 14 flop and SRAM inputs under 5.0 ps, 14 delay buffers, 53 nets routed again, 0 cut wires joined, 1 route attempts, 1 slew buffers
+    hold on the extraction, round 3: 1 flop and SRAM inputs under 5.0 ps, 1 delay buffers, 4 nets routed again, 0 cut wires joined, 1 route attempts
+
+Its own timing at the end read +74.0 ps of setup at SS, +5.0 ps of hold at
+FF and no slew violator. The stage took 6,819 s, four routes of about half
+an hour each, because every detailed route of the block runs its first
+passes over the whole die however few nets changed.
+
+``signoff run signoff/eif_lanes3.toml --record`` on T12's database::
+
+    PASS  slack        45 of 45 items passed, 399 s
+    PASS  electrical   13 of 13 items passed, 396 s
+    PASS  clocks       16 of 16 items passed, 942 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eif_lanes3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock report passes (``runs/clock_report_3_0.txt``)::
+
+    core_clk    SS       9166     281.7     344.1      62.4  304.7 to 338.4    lanes[2].u_lane.lag_entry[81]/CLK
+    core_clk    FF       9166     192.4     242.1      49.7  200.2 to 233.2    lanes[1].u_lane.lag_entry[72]/CLK
+
+and so do the project's checks: hold buffers 7.53% of standard-cell area,
+SLVT 3.65% of cells, utilization 55.74%, scan shift through 12 chains and
+9,721 flops, and the four-state reset on the patched RTL and the final
+netlist.
+
+=====================================  ===============  ===============
+Figure                                 T9 sign-off      T12 sign-off
+=====================================  ===============  ===============
+setup, func, SS                        +44.7 ps         +74.0 ps
+hold, func and shift, FF               -1.4 ps          +4.8 ps
+core_clk insertion, SS                 368.7 ps         344.1 ps
+core_clk insertion, FF                 262.9 ps         242.1 ps
+core_clk skew, SS and FF               65.3, 60.0 ps    62.4, 49.7 ps
+port registers from the mean           25.0 ps          25.1 ps (fabric_clk),
+                                                        18.7 ps (core_clk)
+max slew                               no violation     no violation
+hold buffers, share of cell area       7.27%            7.53%
+power, TT, workload                    141.0 mW         141.1 mW
+IR drop, VDD and VSS                   0.79%, 0.62%     0.79%, 0.62%
+=====================================  ===============  ===============
+
+The worst setup path is still lane 1's VLAN read-back into the access
+engine's read register (``runs/worst_paths_3_0.txt``), now 29 ps better.
+The cause of the gain was not traced.
+The worst hold paths at FF are core paths within lane 0 and lane 1 at
++4.8 ps. The SRAM powers are the specification's at full read rate and the
+SRAM timing views are typical only, so power, IR drop and SRAM paths are
+estimates.
+
+The record run writes the rows and does not compare them, so the record
+check has not yet been judged against them. No ``--release`` run was made.
+
+Clean checkout (run F15)
+------------------------
+
+F15 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of ``8a4623d``
+with an empty build folder, which builds the derivative beside the three
+releases. Its derivative was stopped in detailed routing at 14 minutes,
+once T11-E had shown the slew miss, and make then started no new job. Its
+stages through global routing equal T9's byte for byte. ``make
+signoff_releases NUM_THREADS=8`` in the same clone carried on from 1.0's
+finish stage, every earlier stage being stamped:
+
+=================  ============================================================
+Configuration      F15
+=================  ============================================================
+1.0, ``eif``       SIGNOFF PASS, 29 checks; clock report and every check pass
+1.1                SIGNOFF PASS, 30 checks; clock report and every check pass
+2.0                SIGNOFF PASS, 30 checks; clock report and every check pass
+3.0                stopped in detailed routing
+=================  ============================================================
+
+Every database of 1.0, 1.1 and 2.0 (synthesis, placement, tree, both
+routes, ECO and final) equals F14's byte for byte, and their GDS files
+equal F14's apart from the library and structure dates. The stage times at
+8 threads, from the make log, with T11-E and T12 (8 threads each) on the
+machine for most of the run:
+
+==================  =======  =======  =======  ================
+Stage               1.0 (s)  1.1 (s)  2.0 (s)  3.0 (s)
+==================  =======  =======  =======  ================
+synthesis           32       17       22       42
+scan swap or cones  16       11       15       24
+floorplan           18                17       18
+pins                20                13       18
+power grid          83                71       133
+placement           248               183      370
+clock tree          184               177      803
+global route        499               314      1410
+detailed route      1441     63       1306     stopped
+ECO stage           1569     954      2187     (6,819 in T12)
+finish              122      100      105      (144 in T12)
+GDS                 19       18       13       (21 in T12)
+==================  =======  =======  =======  ================
+
+1.1's ECO stage is its patch (844 s) and its hold stage (110 s). The run
+took 3 hours 49 minutes from start to the last check, sign-offs included.
+
 Unchecked here: a whole ``make signoff`` of the four configurations from a
-clean checkout. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
+clean checkout that includes the derivative, which would take about as long
+as T9's stages through routing plus T12's ECO stage, over 3 hours for the
+derivative alone. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
 ``3796857``, passed in 1,051 s while T9's tree stage ran beside it, and run
 B7, the same at ``cd40a82`` on an otherwise idle machine, in 987 s.

@@ -79,6 +79,11 @@ T10-E  d6cefa3 (22)  3        ECO stage, trial    +43.8     0         -0.5      
 T11-E  500fc8d (23)  3        ECO stage, trial    +74.1     0         +4.6         0         0        regions balanced, 13 removed, 42  release_3_0.rst
                                                                                                       added, 281.7 to 344.1 ps, 2 slew
                                                                                                       pins over
+T12-E  e1a360f (24)  3        ECO stage           +74.0     0         +5.0         0         0        balance, 3 hold rounds, 285 hold  release_3_0.rst
+                                                                                                      buffers, 1 slew buffer, 6,819 s
+T12-F  e1a360f (24)  3        sign-off            +74.0     0         +4.8         0         0        SIGNOFF PASS, 28 pass, 281.7 to   release_3_0.rst
+                                                                                                      344.1 ps, 141.1 mW
+F15    8a4623d (25)  2 and 3  sign-off, three     +62.2     0         +4.4         0         0        three SIGNOFF PASS, equal to F14  release_3_0.rst
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
@@ -187,3 +192,14 @@ database was not carried on.
 ``9_route.odb`` in a scratch folder, then the finish stage, the clock
 report and ``signoff run --only electrical,slack,clocks`` on its database.
 Slack and hold are sign-off's.
+
+(24) T12 is ``make lanes3 NUM_THREADS=8`` at ``e1a360f`` in T9's build
+folder, where every stage through detailed routing was up to date, then
+``signoff run signoff/eif_lanes3.toml --record``, the clock report and the
+project's checks. The ECO stage's hold is its own, extracted, at FF.
+
+(25) F15 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``8a4623d`` with an empty build folder. Its derivative was stopped in
+detailed routing, which stopped make from starting 1.0's finish stage, and
+``make signoff_releases NUM_THREADS=8`` in the same clone carried on from
+the stages already stamped. Slack is the grade's.

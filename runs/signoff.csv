@@ -31,6 +31,22 @@ eif_1250mhz,setup_slack_ns,0.062174
 eif_1250mhz,synth_cells,20715
 eif_1250mhz,timed_endpoints,33403
 eif_1250mhz,wire_length_um,355469
+eif_lanes3,bench_latency_cycles,11
+eif_lanes3,bench_throughput_pct,100
+eif_lanes3,cell_area_um2,6697.76
+eif_lanes3,core_area_um2,51126.4
+eif_lanes3,die_area_um2,53152.9
+eif_lanes3,excepted_endpoints,9356
+eif_lanes3,exceptions,15
+eif_lanes3,hold_slack_ns,0.00475
+eif_lanes3,max_delays_ns,1
+eif_lanes3,multicycles,4
+eif_lanes3,period_ns,1
+eif_lanes3,power_mw,141.059
+eif_lanes3,setup_slack_ns,0.074002
+eif_lanes3,synth_cells,29883
+eif_lanes3,timed_endpoints,47841
+eif_lanes3,wire_length_um,602843
 eif_mtu_tags,bench_latency_cycles,11
 eif_mtu_tags,bench_throughput_pct,100
 eif_mtu_tags,cell_area_um2,4508.41

@@ -12,9 +12,9 @@ macros, its core clock entering at the southwest corner, at 1.0 GHz
 (release 2.0). Release 3.0 is the same block with three lanes and 24 SRAMs
 in an outline of its own, at 1.0 GHz.
 
-![Layout of release 3.0, the three-lane derivative](runs/final_lanes3_t9.png)
+![Layout of release 3.0, the three-lane derivative](runs/final_lanes3_t12.png)
 
-The picture is the routed block of release 3.0, run T9 (blue: SRAM macros,
+The picture is the routed block of release 3.0, run T12 (blue: SRAM macros,
 green: cell density, orange: clock gates and clock buffers, red: pins).
 Release 2.0's is `runs/final_1250mhz_h1.png`, release 1.1's
 `runs/final_mtu_tags_e2.png` and release 1.0's `runs/final_lanes2_f8.png`.
@@ -26,7 +26,7 @@ Release 2.0's is `runs/final_1250mhz_h1.png`, release 1.1's
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
 | 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (`runs/grade_1250mhz.rst`); all three releases SIGNOFF PASS in one `make -j2 signoff` from a clean checkout, run F14 at `a7a1001` (`runs/release_2_0.rst`) |
-| 3.0 | `3796857` (run T9) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | **not signed off**: SIGNOFF FAIL with 27 checks passing; hold misses by 1.4 ps at FF on two input paths, the record has no row yet, and the clock report's insertion delay is 368.7 ps against 350 (`tb/pending`, `runs/release_3_0.rst`) |
+| 3.0 | `e1a360f` (run T12) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, run T12 with `--record` (28 checks pass, the record's rows written), clock report and every project check pass (`runs/release_3_0.rst`); not yet part of a `make signoff` from a clean checkout |
 
 ## Status
 
@@ -65,27 +65,28 @@ project check passed on all three databases, each equal byte for byte to
 its earlier run's (F10, E2, H1). It took 2 hours 3 minutes
 (`runs/release_2_0.rst`, with the time of every stage).
 
-Release 3.0 is **not signed off**. Run T9, the derivative's build at
-`3796857` (`make lanes3`, then `make lanes3_signoff`), gave SIGNOFF FAIL
-with 27 checks passing and two failing. Hold misses by 1.4 ps at FF on two
-input paths from `ahb_hwdata[22]`, which the ECO stage's one hold round on
-the extraction left at -0.9 ps on its own timing, and the record has no row
-for the derivative yet. The clock report fails on insertion delay: 303.4 to
-368.7 ps at SS against 350, with 65.3 ps of skew, after three tree
-structures (`runs/lanes3_tree.rst`, `runs/release_3_0.rst`). Its cause is
-the balance of the regions, whose padded branches end up to 65 ps after the
-unpadded far ones on the extraction. Each miss stands in `tb/pending`
-with its figure and cause. Everything else passes on T9's database: setup
-(+44.7 ps at SS), electrical, clocks (ports within 25.0 ps of the mean),
-power, IR drop, routing, DRC, LVS, bench, gatesim, mutants, coverage and the
-project's checks but the clock report. Its views (`make views_lanes3`) were
-written and read back, the pin order equal to `views/pin_order_lanes3.csv`
-and the shipped SDC within 0.001 ps of the project's constraints, and that
-target fails only on the clock report. The changes to the shared tree and
-ECO stages are guarded by settings that are off for two lanes, and rerun on
-F14's inputs both stages gave F14's databases byte for byte for 1.0 and
-2.0 (tree and ECO) and 1.1 (ECO). A whole `make signoff` of all four
-configurations from a clean checkout has not been run.
+Release 3.0 is **signed off** on its own build, and a clean-checkout
+`make signoff` that includes it is still open. Run T12, `make lanes3
+NUM_THREADS=8` at `e1a360f` in T9's build folder (every stage up to
+detailed routing up to date, the ECO stage and after run again), then
+`signoff run signoff/eif_lanes3.toml --record`, gave SIGNOFF PASS with 28
+checks passing and wrote the derivative's rows in `runs/signoff.csv`. The
+clock report passes (281.7 to 344.1 ps at SS with 62.4 ps of skew, 192.4 to
+242.1 ps at FF with 49.7 ps), and so does every project check. The tree
+stage balances the regions on a global route, which left the padded
+regions up to 28 ps after the unpadded far ones on T9's extraction (368.7
+ps). The ECO stage now balances them again on the extraction of the routed
+block (`flow/eco_clock.tcl`), and then repairs hold and slew on the
+extraction in up to three rounds (`runs/release_3_0.rst`, runs T11-E and
+T12). Its views (`make views_lanes3`) were written from T12's database and
+read back. The changes to the shared tree and ECO stages are guarded by
+settings that are off for two lanes. Run F15, `make -j2 signoff
+NUM_THREADS=8` in a fresh clone of `8a4623d` with an empty build folder,
+rebuilt 1.0, 1.1 and 2.0 with SIGNOFF PASS each and databases equal to
+F14's. Its derivative was stopped in detailed routing, since T11-E had by
+then shown the slew miss that `e1a360f` repairs. That commit's change to the
+ECO stage is guarded by `ECO_SLEW_ON_EXTRACTION`, which 2.0 leaves at 0, and
+was not rerun for 2.0.
 
 RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
 the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
@@ -95,20 +96,20 @@ lane count of its copy (`derivatives/lanes3/rtl.patch`). The outlines are
 fixed: core 234.954 x 146.610 um and die 239.274 x 150.930 um for releases
 1.0 to 2.0, core 286.038 x 178.740 um and die 290.358 x 183.060 um for 3.0.
 
-| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 | Release 3.0, run T9 |
+| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 | Release 3.0, run T12 |
 |---|---|---|---|---|---|
 | Throughput per lane | 100% less one cycle per table write | 100% | 100% | 100% | 100% |
 | Latency | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | met, worst +140.6 ps (the new compare) | met at 0.8 ns, worst +62.2 ps (port parity in M1) | met, worst +44.7 ps (lane 1 read-back to the read register) |
-| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +5.1 ps at FF | met, worst +4.4 ps at FF | **missed** by 1.4 ps at FF on two input paths, met elsewhere |
-| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | 268.4 to 323.7 ps at SS, 185.9 to 224.7 ps at FF | 258.0 to 316.4 ps at SS, 179.0 to 218.1 ps at FF | **303.4 to 368.7 ps at SS** (missed), 202.9 to 262.9 ps at FF |
-| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | 55.3 ps at SS, 38.7 ps at FF | 58.4 ps at SS, 39.1 ps at FF | 65.3 ps at SS, 60.0 ps at FF |
+| Setup, both modes, SS, TT and FF, extracted | met | met, worst +188.8 ps | met, worst +140.6 ps (the new compare) | met at 0.8 ns, worst +62.2 ps (port parity in M1) | met, worst +74.0 ps (lane 1 read-back to the read register) |
+| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +5.1 ps at FF | met, worst +4.4 ps at FF | met, worst +4.8 ps at FF |
+| Core clock insertion delay | at most 350 ps, SS and FF | 268.3 to 323.0 ps at SS, 185.8 to 224.1 ps at FF | 268.4 to 323.7 ps at SS, 185.9 to 224.7 ps at FF | 258.0 to 316.4 ps at SS, 179.0 to 218.1 ps at FF | 281.7 to 344.1 ps at SS, 192.4 to 242.1 ps at FF |
+| Core clock skew, SRAM pins counted | at most 80 ps | 54.6 ps at SS, 38.3 ps at FF | 55.3 ps at SS, 38.7 ps at FF | 58.4 ps at SS, 39.1 ps at FF | 62.4 ps at SS, 49.7 ps at FF |
 | Clock slew at registers, TT | at most 60 ps | core_clk 38.4 ps, fabric_clk 36.2 ps | the same | core_clk 38.1 ps, fabric_clk 29.1 ps | core_clk 36.1 ps, fabric_clk 26.9 ps |
-| Port registers from the mean arrival | at most 50 ps | 17.7 ps | 17.9 ps | 22.2 ps (sign-off's bar at 0.8 ns: 40 ps) | 25.0 ps |
+| Port registers from the mean arrival | at most 50 ps | 17.7 ps | 17.9 ps | 22.2 ps (sign-off's bar at 0.8 ns: 40 ps) | 25.1 ps (fabric_clk), 18.7 ps (core_clk) |
 | Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation | no violation |
-| Hold buffers | under 10% of standard-cell area | 4.76% | 4.75% | 5.04% | 7.27% |
-| SLVT cells | at most 32% | 3.26% | 3.25% | 3.21% | 3.61% |
-| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | 92.4 mW (estimate) | 114.3 mW, 86.5 mW in the SRAMs (estimate) | 141.0 mW, 104.5 mW in the SRAMs (estimate) |
+| Hold buffers | under 10% of standard-cell area | 4.76% | 4.75% | 5.04% | 7.53% |
+| SLVT cells | at most 32% | 3.26% | 3.25% | 3.21% | 3.65% |
+| Power, TT, workload | reported | 92.3 mW, 69.6 mW in the SRAMs (estimate, typical-only SRAM views) | 92.4 mW (estimate) | 114.3 mW, 86.5 mW in the SRAMs (estimate) | 141.1 mW, 104.5 mW in the SRAMs (estimate) |
 | Static IR drop | at most 3% per rail | 0.81% VDD (5.7 mV), 0.75% VSS | 0.82% VDD (5.7 mV), 0.76% VSS | 1.00% VDD (7.0 mV), 0.92% VSS | 0.79% VDD (5.5 mV), 0.62% VSS |
 | Routing | no violation, no open or short | 0 router violations, routing check passes | the same | the same | 0 router violations, routing check passes |
 | LVS | clean | passes | passes | passes | passes |
@@ -116,7 +117,7 @@ fixed: core 234.954 x 146.610 um and die 239.274 x 150.930 um for releases
 | Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | the same | 12 chains, 6,868 flops, pass | 12 chains, 9,721 flops, pass |
 | Four-state reset, RTL and final netlist | no control output X | pass | pass, patched RTL | pass, patched RTL | pass, patched RTL |
 | Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | unchanged, 55.3% | release 1.0's, 55.2% | die 53,153 um2 (its own), 55.7% utilization |
-| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | 20,715 synthesized, 27,222 placed | 20,715 synthesized, 26,928 placed | 29,883 synthesized, 41,626 placed (ceiling 60,000) |
+| Cells | at most 42,000 | 20,752 synthesized, 27,152 placed | 20,715 synthesized, 27,222 placed | 20,715 synthesized, 26,928 placed | 29,883 synthesized, 41,914 in the routed block (ceiling 60,000) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 85% (at 0.8 ns) | 90%, 95% |
 | Coverage | 90% of lines and branches | 100% of lines and branches | 100% | 100% | 100% |
 | ECO size (the change's own goals) | at most 160 added, 126 removed, 580 nets rerouted | - | 145, 75, 479 | - (a new implementation; ports, pins, pin order and outline frozen to 1.0's) | - (a new implementation) |
@@ -125,7 +126,7 @@ Clock figures are the clock report's (`scripts/clock_report.tcl`,
 extracted, committed as `runs/clock_report.txt` for 1.0,
 `runs/clock_report_1_1.txt` for 1.1, `runs/clock_report_2_0.txt` for 2.0
 and `runs/clock_report_3_0.txt` for 3.0); the command gives 37.9 ps of
-skew for 1.0 and 1.1, 47.8 ps for 2.0 and 59.6 ps for 3.0. Runs are listed in [runs/runs.rst](runs/runs.rst).
+skew for 1.0 and 1.1, 47.8 ps for 2.0 and 58.6 ps for 3.0. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
 
@@ -206,38 +207,41 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   faulty copy on the RTL of the grade and of the derivative. Sign-off does
   not run that bench, so the grade's control rate stays at 85%.
 - The ECO stage judges slew on the extraction where `ECO_SLEW_ON_EXTRACTION`
-  is 1, which only the derivative sets. In T9 its first round found no slew
-  violator and routed nothing.
+  is 1, which only the derivative sets, before the first route and in every
+  hold round. In T12 the second round buffered the two clock gate enables
+  that the first round's route had put over their limit.
+- Release 3.0's clock tree: the ECO stage balances the regions again on the
+  extraction of the routed block (`ECO_CLOCK_BALANCE`), and the clock
+  report passes at 281.7 to 344.1 ps at SS with 62.4 ps of skew (runs T11-E
+  and T12). Hold is repaired on the extraction in up to three rounds
+  (`ECO_HOLD_ROUNDS`) and met at +4.8 ps at FF. Release 3.0 gave SIGNOFF
+  PASS in T12's record run, which wrote its rows in `runs/signoff.csv`.
+- Survivor 26 of the derivative's draw (`a2_vlan_read` of lane 2 without
+  its reset) is proved equivalent under the specified reset by k-induction
+  on a miter of the lane, and the same miter fails on `readback_taken` with
+  a one-edge reset (`make mutant_26`, `doc/testbench.rst`).
+- Run F15: `make -j2 signoff NUM_THREADS=8` in a fresh clone of `8a4623d`
+  rebuilt releases 1.0, 1.1 and 2.0 equal to F14's databases, with SIGNOFF
+  PASS each (`runs/release_3_0.rst`).
 - CI: `.ci/run` with an empty HOME passed in a fresh clone of `3796857` in
   1,051 s (17.5 minutes, run B6), with T9's tree stage running beside it,
   and in a fresh clone of `cd40a82` in 987 s (16.5 minutes, run B7). Later
-  commits change only documents and records.
+  commits change the ECO stage, the sign-off targets and `make mutant_26`,
+  which CI does not run, and CI was not run here on them.
 
 Open:
 
-- Release 3.0's core clock insertion delay is 368.7 ps at SS against 350.
-  Three tree structures missed it (`runs/lanes3_tree.rst`): the released
-  tree, regions on a branched spine, and a main line with ribs to regions.
-  The last meets skew and slew and is 11 ps earlier than the released tree
-  on global routes, but its regions were balanced on a global route inside
-  the tree stage, and on the extraction the padded regions end up to 65 ps
-  after the unpadded far ones, whose sinks arrive near 305 ps. The next
-  attempt is to balance the region chains on the extraction of the routed
-  block as a scripted ECO, and to split level-1 nets by wire load.
-- Release 3.0's hold misses by 1.4 ps at FF on two paths from
-  `ahb_hwdata[22]`, because the ECO stage repairs hold in one round and its
-  own timing after that round's route still read -0.9 ps. A trial with a
-  10 ps margin (T10-E) still read -0.5 ps at other registers, so the fix is
-  a second round.
-- Release 3.0 has no row in `runs/signoff.csv`, which a `--record` run adds
-  once the derivative meets its targets.
-- A whole `make signoff` of the four configurations from a clean checkout
-  has not been run. The tree and ECO stages that changed were rerun on F14's
-  inputs for 1.0, 1.1 and 2.0 and gave F14's databases byte for byte.
-- Survivor 26 of the derivative's draw (`a2_vlan_read` of lane 2 without
-  its reset) has no test. Read from the RTL, its only reader is itself reset
-  and a functional reset lasts at least two edges, so it changes no output.
-  This rests on reading the RTL, and no proof was run.
+- A whole `make signoff` of the four configurations from a clean checkout,
+  with release 3.0 in it, has not passed. F15's derivative was stopped in
+  detailed routing, and release 3.0 was signed off on T12's incremental
+  build from T9's route. That build repeats in about 2 hours of ECO stage,
+  because each of its four detailed routes takes about half an hour.
+- T12's record run wrote the derivative's rows and compared nothing; no
+  later run of `signoff/eif_lanes3.toml` has judged the record, and no
+  `--release` run was made.
+- The formal check of survivor 26 leaves out the first edge after power-up
+  and assumes both copies of the lane start in the same state; it runs in
+  `make lanes3_signoff`, not in CI.
 - The clock gating bench (`tests/gating/`) probes lanes 0 and 1 only, so on
   the derivative's RTL it does not count lane 2's gated clocks.
 
