@@ -86,6 +86,7 @@ T12-F  e1a360f (24)  3        sign-off            +74.0     0         +4.8      
 F15    8a4623d (25)  2 and 3  sign-off, three     +62.2     0         +4.4         0         0        three SIGNOFF PASS, equal to F14  release_3_0.rst
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
+B8     8d13917       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      18.7 minutes, all pass
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with

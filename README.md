@@ -47,8 +47,7 @@ stage up to date, then gave SIGNOFF PASS for 1.0 (29 checks) and for 1.1
 (30 checks, record included), and the clock report and every project check
 passed on both databases. The ECO added 145 cells, removed 75 and moved or
 resized none (`runs/eco_mtu_tags.rst`, worst paths in
-`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, holds no row
-of 1.0, 1.1 or 2.0.
+`runs/worst_paths_1_1.txt`). The pending list, `tb/pending`, is empty.
 
 Release 2.0 is **signed off**: run H1, the grade's first full pass from
 synthesis at 0.8 ns, passed every check of `signoff run
@@ -227,7 +226,8 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   1,051 s (17.5 minutes, run B6), with T9's tree stage running beside it,
   and in a fresh clone of `cd40a82` in 987 s (16.5 minutes, run B7). Later
   commits change the ECO stage, the sign-off targets and `make mutant_26`,
-  which CI does not run, and CI was not run here on them.
+  which CI does not run. Run B8, the same in a fresh clone of `8d13917`,
+  passed in 1,124 s (18.7 minutes) on an otherwise idle machine.
 
 Open:
 
