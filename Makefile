@@ -153,11 +153,22 @@ check_fail_lanes3:
 	fi
 
 # Clock gating edge counts on the RTL, and the same bench against faulty
-# copies of it, each of which must fail
+# copies of it, each of which must fail. The derivative's copy with lane 2's
+# stage 5 gate held open must fail on that group, so lane 2 is seen counted.
 gating: eco_sources lanes3_sources
 	tests/gating/run.sh -w build/gating/rtl
 	tests/gating/run.sh -r $(ECO_SOURCES)/rtl -w build/gating/rtl_$(ECO_NAME)
 	tests/gating/run.sh -r $(LANES3_SOURCES)/rtl -w build/gating/rtl_lanes3
+	@rm -rf build/gating/lane2_bad && mkdir -p build/gating/lane2_bad && cp -r $(LANES3_SOURCES)/rtl $(LANES3_SOURCES)/model build/gating/lane2_bad \
+	  && patch -p1 -d build/gating/lane2_bad --quiet < tests/cases/gating_lane2_stage5_on.patch
+	@if tests/gating/run.sh -r build/gating/lane2_bad/rtl -w build/gating/lane2_bad/build > build/gating/lane2_bad/run.log 2>&1; then \
+	  echo "gating: the bench passed the derivative with lane 2's stage 5 gate held open"; exit 1; \
+	elif grep -q "^GATING FAIL .*lanes\[2\]\.u_lane\.stage_clk\[5\]" build/gating/lane2_bad/run.log; then \
+	  grep -m1 "^GATING FAIL" build/gating/lane2_bad/run.log; \
+	  echo "gating: the bench failed lane 2's stage 5 gate held open, as it must"; \
+	else \
+	  tail -5 build/gating/lane2_bad/run.log; echo "gating: the faulty derivative failed, but not on lane 2's stage 5 group"; exit 1; \
+	fi
 
 gating_mutants:
 	tests/gating/mutants.sh build/gating/mutants

@@ -386,10 +386,20 @@ Mutant     Change                                                     Caught by
            reset
 =========  =========================================================  ==========================================
 
-The gating bench is written for two lanes. Built against the derivative's
-RTL (``tests/gating/run.sh -r build/eif_lanes3/src/rtl``) it probes lanes 0
-and 1 only, and it passes that RTL and fails copies of it with the changes
-of 19, 24 and 100, each at check a as above.
+The gating bench takes its lane count from the model package that is built
+with the design, so against the derivative's RTL and model
+(``tests/gating/run.sh -r build/eif_lanes3/src/rtl``) it probes and counts
+all three lanes, 74 groups in every window, with a burst on each lane.
+``make gating`` also builds a copy of the derivative with lane 2's stage 5
+gate held open (``tests/cases/gating_lane2_stage5_on.patch``) and requires
+the bench to fail it on that group, which it does at check a. Copies of the
+derivative with the changes of 19, 24 and 100 (the patches of
+``tests/cases/gating_mutants/`` on the derivative's sources, built by hand,
+not by a make target) fail at check a as well.
+
+Verilator 5.046 lost the checker's ``pop_front`` on a queue inside an array
+of three queues (with two it worked), so the bench keeps each lane's
+expected deliveries in a ring with head and tail counts.
 
 Mutant 26 is equivalent to the design whenever the lane's reset lasts at
 least two edges. The flop is clocked at every core edge and its only reader,

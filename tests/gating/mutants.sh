@@ -26,7 +26,7 @@ for patch_file in "${patches[@]}"; do
   copy=$work/$name
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r "$root/rtl" "$copy/rtl"
+  cp -r "$root/rtl" "$root/model" "$copy"
   if ! patch -p1 -d "$copy" <"$patch_file" >"$copy/patch.log" 2>&1; then
     continue
   fi

@@ -11,7 +11,7 @@ while getopts "r:w:" option; do
   case $option in
     r) rtl_dir=$OPTARG ;;
     w) work=$OPTARG ;;
-    *) echo "usage: $0 [-r RTL_DIR in place of rtl/] [-w WORK_DIR, default \$GATING_WORK or build/gating]"
+    *) echo "usage: $0 [-r RTL_DIR in place of rtl/, with the model in RTL_DIR/../model] [-w WORK_DIR, default \$GATING_WORK or build/gating]"
        exit 2 ;;
   esac
 done
@@ -37,7 +37,13 @@ for file in "${design_files[@]}"; do
     sources+=("$root/$file")
   fi
 done
-for file in "${sources[@]}"; do
+# The model package beside the RTL gives the bench its lane count
+if [ -n "$rtl_dir" ]; then
+  model=$rtl_dir/../model/eif_model_pkg.sv
+else
+  model=$root/model/eif_model_pkg.sv
+fi
+for file in "${sources[@]}" "$model"; do
   [ -f "$file" ] || { echo "run.sh: missing $file"; exit 1; }
 done
 
@@ -50,7 +56,7 @@ rm -rf "$work/obj"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
     --top-module eif_gating_tb -Mdir "$work/obj" -o eif_gating_tb \
     "${sources[@]}" "$root"/sram/*.sv "$work/cells_lvt.v" \
-    "$root/model/eif_model_pkg.sv" "$root/tests/gating/eif_gating_tb.sv" >"$work/build.log" 2>&1; then
+    "$model" "$root/tests/gating/eif_gating_tb.sv" >"$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "run.sh: build failed, log in $work/build.log"
   exit 1

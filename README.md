@@ -242,8 +242,6 @@ Open:
 - The formal check of survivor 26 leaves out the first edge after power-up
   and assumes both copies of the lane start in the same state; it runs in
   `make lanes3_signoff`, not in CI.
-- The clock gating bench (`tests/gating/`) probes lanes 0 and 1 only, so on
-  the derivative's RTL it does not count lane 2's gated clocks.
 
 - With its release settings, the ECO stage (`flow/11_eco.tcl`) repairs
   hold on placement estimates after its slew repair. In a trial of the 1.1
