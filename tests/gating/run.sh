@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=""
 work=${GATING_WORK:-$root/build/gating}
 seconds=${GATING_SECONDS:-20}
+source "$root/tests/common/bench.sh"
 
 while getopts "r:w:" option; do
   case $option in
@@ -16,18 +17,8 @@ while getopts "r:w:" option; do
   esac
 done
 
-cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "run.sh: no cell model at $cells (is FLOW_HOME set?)"
-  exit 1
-fi
-
-mapfile -t design_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$root/design.json")
-if [ ${#design_files[@]} -eq 0 ]; then
-  echo "run.sh: no files read from design.json"
-  exit 1
-fi
+find_cells
+read_design_files
 
 sources=()
 for file in "${design_files[@]}"; do
@@ -43,38 +34,9 @@ if [ -n "$rtl_dir" ]; then
 else
   model=$root/model/eif_model_pkg.sv
 fi
-for file in "${sources[@]}" "$model"; do
-  [ -f "$file" ] || { echo "run.sh: missing $file"; exit 1; }
-done
+require_files "${sources[@]}" "$model"
 
-mkdir -p "$work"
-work=$(cd "$work" && pwd)
-sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' "$cells" >"$work/cells_lvt.v"
-
-# Build
-rm -rf "$work/obj"
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
-    --top-module eif_gating_tb -Mdir "$work/obj" -o eif_gating_tb \
-    "${sources[@]}" "$root"/sram/*.sv "$work/cells_lvt.v" \
-    "$model" "$root/tests/gating/eif_gating_tb.sv" >"$work/build.log" 2>&1; then
-  tail -20 "$work/build.log"
-  echo "run.sh: build failed, log in $work/build.log"
-  exit 1
-fi
-
-# Run
-timeout "$seconds" "$work/obj/eif_gating_tb" >"$work/run.log" 2>&1
-status=$?
-cat "$work/run.log"
-if [ $status -eq 124 ]; then
-  echo "run.sh: run timed out after $seconds s"
-  exit 1
-fi
-if [ $status -ne 0 ]; then
-  echo "run.sh: run exited with status $status"
-  exit 1
-fi
-if ! grep -qx "GATING PASS" "$work/run.log"; then
-  echo "run.sh: run ended without GATING PASS"
-  exit 1
-fi
+prepare_work
+build_bench eif_gating_tb "${sources[@]}" "$root"/sram/*.sv "$work/cells_lvt.v" \
+  "$model" "$root/tests/gating/eif_gating_tb.sv"
+run_bench eif_gating_tb "GATING PASS"
