@@ -270,8 +270,8 @@ The worst hold paths at FF are core paths within lane 0 and lane 1 at
 SRAM timing views are typical only, so power, IR drop and SRAM paths are
 estimates.
 
-The record run writes the rows and does not compare them, so the record
-check has not yet been judged against them. No ``--release`` run was made.
+The record run writes the rows and does not compare them. Run F16 below
+judged them on a clean rebuild of the same database.
 
 Clean checkout (run F15)
 ------------------------
@@ -319,9 +319,65 @@ GDS                 19       18       13       (21 in T12)
 1.1's ECO stage is its patch (844 s) and its hold stage (110 s). The run
 took 3 hours 49 minutes from start to the last check, sign-offs included.
 
-Unchecked here: a whole ``make signoff`` of the four configurations from a
-clean checkout that includes the derivative, which would take about as long
-as T9's stages through routing plus T12's ECO stage, over 3 hours for the
-derivative alone. Run B6, ``.ci/run`` with an empty HOME in a fresh clone of
-``3796857``, passed in 1,051 s while T9's tree stage ran beside it, and run
-B7, the same at ``cd40a82`` on an otherwise idle machine, in 987 s.
+F15 left out the derivative. Run F16 below is the whole run with it.
+
+Clean checkout with the derivative (run F16)
+--------------------------------------------
+
+F16 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of ``ad7dbba``
+with an empty build folder under ``/var/cache``. It builds the derivative
+beside the three releases, runs the four sign-offs with the clock report and
+the project's checks on each database, and ends with ``make mutant_26``.
+The run took 4 hours 3 minutes (16:25 to 20:28) and exited 0::
+
+    SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_mtu_tags: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_1250mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_lanes3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    MUTANT 26 EQUIVALENT
+
+The derivative's record check compared T12's 18 rows this time and passed
+(18 of 18), and its clock report equals T12's (281.7 to 344.1 ps at SS,
+192.4 to 242.1 ps at FF). The clock report and every project check passed
+on all four databases. At the derivative these are hold buffers 7.53% of
+standard-cell area, SLVT 3.65% of cells, scan shift through 12 chains and
+9,721 flops, and the four-state reset on the RTL and the final netlist.
+
+Every database of 1.0, 1.1 and 2.0 equals F14's byte for byte (synthesis,
+scan swap or cones, floorplan, pins, power grid, placement, tree, both
+routes, ECO, final database, DEF and netlist), and so does every database
+of the derivative to T12's. Each SPEF differs from its reference only in its
+``*DATE`` line, and each GDS only in the library and structure dates. The
+comparison was an ad-hoc ``cmp`` of each file and a compare of the GDS
+records with those dates zeroed, which was seen to report a difference
+between 1.0's and 1.1's GDS.
+
+Stage times at 8 threads, from the make log. Two 8-thread stages shared the
+15 cores for most of the run.
+
+==================  =======  =======  =======  =======
+Stage               1.0 (s)  1.1 (s)  2.0 (s)  3.0 (s)
+==================  =======  =======  =======  =======
+synthesis           23       23       21       30
+scan swap or cones  15       16       16       18
+floorplan           13                13       16
+pins                16                17       15
+power grid          84                78       119
+placement           162               194      268
+clock tree          159               197      616
+global route        368               334      1425
+detailed route      1411     66       1455     2595
+ECO stage           1545     1120     1999     7129
+finish              127      96       110      156
+GDS                 13       17       18       21
+sign-off            about    about    about    about
+                    1140     1110     1150     1590
+==================  =======  =======  =======  =======
+
+1.1's ECO stage is its patch (999 s) and its hold stage (121 s). The
+sign-off times run from the GDS file to ``report.json``. The clock report
+and checks took 2 to 3 minutes a database, and ``make mutant_26`` about 7
+minutes at the end. The derivative's GDS was written 3 hours 27 minutes
+after the start, and its ECO stage again made four detailed routes of the
+whole block.
+

@@ -86,7 +86,9 @@ T12-F  e1a360f (24)  3        sign-off            +74.0     0         +4.8      
 F15    8a4623d (25)  2 and 3  sign-off, three     +62.2     0         +4.4         0         0        three SIGNOFF PASS, equal to F14  release_3_0.rst
 B6     3796857       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.5 minutes, all pass            release_3_0.rst
 B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      16.5 minutes, all pass            release_3_0.rst
-B8     8d13917       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      18.7 minutes, all pass
+B8     8d13917       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      18.7 minutes, all pass            release_3_0.rst
+F16    ad7dbba (26)  2 and 3  sign-off, all four  +62.2     0         +4.4         0         0        four SIGNOFF PASS, equal to F14   release_3_0.rst
+                                                                                                      and T12, 4 h 3 min
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -204,3 +206,9 @@ project's checks. The ECO stage's hold is its own, extracted, at FF.
 detailed routing, which stopped make from starting 1.0's finish stage, and
 ``make signoff_releases NUM_THREADS=8`` in the same clone carried on from
 the stages already stamped. Slack is the grade's.
+
+(26) F16 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``ad7dbba`` with an empty build folder, all four configurations built from
+synthesis. Slack is the grade's. The derivative's setup is +74.0 ps at SS
+and its hold +4.8 ps at FF, as in T12.
+

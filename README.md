@@ -26,7 +26,7 @@ Release 2.0's is `runs/final_1250mhz_h1.png`, release 1.1's
 | 1.0 | `c64d94b` | the block as specified | SIGNOFF PASS, run F9 from a fresh clone with an empty build folder (29 checks pass, `runs/release_1_0.rst`) |
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | SIGNOFF PASS, run E2 and its record run (29 checks pass, `runs/eco_mtu_tags.rst`); both releases SIGNOFF PASS in one `make signoff`, run F11 at `b824c94` |
 | 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs, implemented again from synthesis (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | SIGNOFF PASS, run H1 and its record run (`runs/grade_1250mhz.rst`); all three releases SIGNOFF PASS in one `make -j2 signoff` from a clean checkout, run F14 at `a7a1001` (`runs/release_2_0.rst`) |
-| 3.0 | `e1a360f` (run T12) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, run T12 with `--record` (28 checks pass, the record's rows written), clock report and every project check pass (`runs/release_3_0.rst`); not yet part of a `make signoff` from a clean checkout |
+| 3.0 | `e1a360f` (run T12) | release 1.1's function with three lanes and 24 SRAMs at 1.0 GHz, in its own outline, floorplan, pins and clock tree, implemented from synthesis (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, run T12 with `--record` (28 checks pass, the record's rows written), clock report and every project check pass; all four configurations SIGNOFF PASS in one `make -j2 signoff` from a clean checkout, run F16 at `ad7dbba`, 3.0 with 29 checks, record included (`runs/release_3_0.rst`) |
 
 ## Status
 
@@ -64,8 +64,7 @@ project check passed on all three databases, each equal byte for byte to
 its earlier run's (F10, E2, H1). It took 2 hours 3 minutes
 (`runs/release_2_0.rst`, with the time of every stage).
 
-Release 3.0 is **signed off** on its own build, and a clean-checkout
-`make signoff` that includes it is still open. Run T12, `make lanes3
+Release 3.0 is **signed off**. Run T12, `make lanes3
 NUM_THREADS=8` at `e1a360f` in T9's build folder (every stage up to
 detailed routing up to date, the ECO stage and after run again), then
 `signoff run signoff/eif_lanes3.toml --record`, gave SIGNOFF PASS with 28
@@ -83,9 +82,15 @@ settings that are off for two lanes. Run F15, `make -j2 signoff
 NUM_THREADS=8` in a fresh clone of `8a4623d` with an empty build folder,
 rebuilt 1.0, 1.1 and 2.0 with SIGNOFF PASS each and databases equal to
 F14's. Its derivative was stopped in detailed routing, since T11-E had by
-then shown the slew miss that `e1a360f` repairs. That commit's change to the
-ECO stage is guarded by `ECO_SLEW_ON_EXTRACTION`, which 2.0 leaves at 0, and
-was not rerun for 2.0.
+then shown the slew miss that `e1a360f` repairs. Run F16, `make -j2 signoff
+NUM_THREADS=8` in a fresh clone of `ad7dbba` with an empty build folder,
+then built all four configurations from synthesis in 4 hours 3 minutes and
+gave SIGNOFF PASS for 1.0 (29 checks), 1.1 (30), 2.0 (30) and 3.0 (29, its
+record compared against T12's rows), with the clock report and every
+project check passing on each database. Every database of 1.0, 1.1 and 2.0
+equals F14's byte for byte, and every database of 3.0 equals T12's, so the
+figures below hold for `ad7dbba` as well (`runs/release_3_0.rst`, with the
+time of every stage).
 
 RTL freeze was declared at `ad18cee`; the one RTL change since, which holds
 the SRAMs idle in test mode, names its reason in its commit (`08a9365`).
@@ -145,7 +150,8 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   or flow change, and the budget now has a row for the SRAM clock buffer.
 - Clock gating: the specification gives exact edge counts for every gated
   group, and `tests/gating/` checks them by counting gated clock edges on
-  the RTL of 1.0 and of the ECO. It catches the five mutants that survive
+  the RTL of 1.0, of the ECO and of the derivative (all three lanes, and a
+  copy with lane 2's stage 5 gate held open must fail). It catches the five mutants that survive
   sign-off's pin-level bench (`doc/testbench.rst`); the command's mutant
   rates stay at 90% and 90%.
 - Hold in both modes at SS and FF, through global-route repair and the ECO
@@ -219,9 +225,11 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   its reset) is proved equivalent under the specified reset by k-induction
   on a miter of the lane, and the same miter fails on `readback_taken` with
   a one-edge reset (`make mutant_26`, `doc/testbench.rst`).
-- Run F15: `make -j2 signoff NUM_THREADS=8` in a fresh clone of `8a4623d`
-  rebuilt releases 1.0, 1.1 and 2.0 equal to F14's databases, with SIGNOFF
-  PASS each (`runs/release_3_0.rst`).
+- Run F16: `make -j2 signoff NUM_THREADS=8` in a fresh clone of `ad7dbba`
+  with an empty build folder gave SIGNOFF PASS for all four configurations,
+  with the clock report and every project check passing, 1.0 to 2.0 equal
+  to F14's databases and 3.0 equal to T12's (`runs/release_3_0.rst`). Run
+  F15, the same at `8a4623d`, had rebuilt the three releases only.
 - CI: `.ci/run` with an empty HOME passed in a fresh clone of `3796857` in
   1,051 s (17.5 minutes, run B6), with T9's tree stage running beside it,
   and in a fresh clone of `cd40a82` in 987 s (16.5 minutes, run B7). Later
