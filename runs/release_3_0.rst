@@ -381,3 +381,19 @@ minutes at the end. The derivative's GDS was written 3 hours 27 minutes
 after the start, and its ECO stage again made four detailed routes of the
 whole block.
 
+The release run, ``signoff run signoff/eif_lanes3.toml --release`` on F16's
+database at ``ad7dbba`` (8 cores, 25 minutes), gave the same verdict with
+the release bars applied::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eif_lanes3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME in a fresh clone ran in 1,124 s at
+``8d13917`` (run B8, an otherwise idle machine) and in 1,054 s at
+``38062cd`` (run B9, with the release run above beside it). B9 adds the
+gating bench at three lanes and its faulty copy of the derivative, and
+both passed.
+

@@ -89,6 +89,9 @@ B7     cd40a82       2 and 3  CI, fresh clone     n/a       n/a       n/a       
 B8     8d13917       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      18.7 minutes, all pass            release_3_0.rst
 F16    ad7dbba (26)  2 and 3  sign-off, all four  +62.2     0         +4.4         0         0        four SIGNOFF PASS, equal to F14   release_3_0.rst
                                                                                                       and T12, 4 h 3 min
+F16-R  ad7dbba       3        sign-off, release   +74.0     0         +4.8         0         0        SIGNOFF PASS with --release, 29   release_3_0.rst
+                                                                                                      pass
+B9     38062cd       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.6 minutes, all pass            release_3_0.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with

@@ -235,21 +235,28 @@ Closed, for releases 1.0 to 2.0 where an item names no release:
   and in a fresh clone of `cd40a82` in 987 s (16.5 minutes, run B7). Later
   commits change the ECO stage, the sign-off targets and `make mutant_26`,
   which CI does not run. Run B8, the same in a fresh clone of `8d13917`,
-  passed in 1,124 s (18.7 minutes) on an otherwise idle machine.
+  passed in 1,124 s (18.7 minutes) on an otherwise idle machine, and run
+  B9 at `38062cd`, which adds the gating bench at three lanes, in 1,054 s
+  (17.6 minutes).
+- The release run of 3.0, `signoff run signoff/eif_lanes3.toml --release`
+  on F16's database, gave SIGNOFF PASS with 29 checks (run F16-R).
 
 Open:
 
-- A whole `make signoff` of the four configurations from a clean checkout,
-  with release 3.0 in it, has not passed. F15's derivative was stopped in
-  detailed routing, and release 3.0 was signed off on T12's incremental
-  build from T9's route. That build repeats in about 2 hours of ECO stage,
-  because each of its four detailed routes takes about half an hour.
-- T12's record run wrote the derivative's rows and compared nothing; no
-  later run of `signoff/eif_lanes3.toml` has judged the record, and no
-  `--release` run was made.
+- The derivative's ECO stage takes about 2 hours (7,129 s in F16), since
+  each of its four detailed routes runs the router's first passes over the
+  whole block however few nets changed.
 - The formal check of survivor 26 leaves out the first edge after power-up
   and assumes both copies of the lane start in the same state; it runs in
   `make lanes3_signoff`, not in CI.
+- The worst setup path of 3.0 (lane 1's VLAN read-back into the read
+  register) gained 29 ps from T9 to T12, and the cause was not traced.
+- Some flow scripts repeat code: the routing-layer setup of
+  `flow/7_cts.tcl` in `flow/eco_clock.tcl`, the wire handling of
+  `flow/11_eco.tcl` in `flow/eco_wires.tcl`, and the pin query of
+  `flow/4_pins.tcl` in `flow/views_pins.tcl`. The stages rerun when their
+  scripts change, so sharing that code would rebuild every release and need
+  another clean-checkout run to show equal databases, and it was left as is.
 
 - With its release settings, the ECO stage (`flow/11_eco.tcl`) repairs
   hold on placement estimates after its slew repair. In a trial of the 1.1
