@@ -100,7 +100,7 @@ lane count of its copy (`derivatives/lanes3/rtl.patch`). The outlines are
 fixed: core 234.954 x 146.610 um and die 239.274 x 150.930 um for releases
 1.0 to 2.0, core 286.038 x 178.740 um and die 290.358 x 183.060 um for 3.0.
 
-| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 | Release 3.0, run T12 |
+| Target (specification) | Limit | Release 1.0, run F8 | Release 1.1, run E2 | Release 2.0, run H1 | Release 3.0, run T12 (F16 equal) |
 |---|---|---|---|---|---|
 | Throughput per lane | 100% less one cycle per table write | 100% | 100% | 100% | 100% |
 | Latency | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
