@@ -5,8 +5,8 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 export FLOW_DIR := $(CURDIR)/flow
-# The 1.25 GHz grade and the three-lane derivative build release 1.1's
-# patched RTL from their own copies
+# The 1.25 GHz grade and the three-lane derivative build the shared RTL from
+# their own copies, with their own patches
 ifeq ($(SPEED_GRADE),1250mhz)
 DESIGN_JSON := grades/1250mhz/design.json
 else ifeq ($(LANES),3)
@@ -88,7 +88,6 @@ place: pdn
 
 include flow/backend.mk
 include flow/checks.mk
-include eco/mtu_tags/eco.mk
 include grades/1250mhz/grade.mk
 include derivatives/lanes3/lanes3.mk
 
@@ -155,9 +154,8 @@ check_fail_lanes3:
 # Clock gating edge counts on the RTL, and the same bench against faulty
 # copies of it, each of which must fail. The derivative's copy with lane 2's
 # stage 5 gate held open must fail on that group, so lane 2 is seen counted.
-gating: eco_sources lanes3_sources
+gating: lanes3_sources
 	tests/gating/run.sh -w build/gating/rtl
-	tests/gating/run.sh -r $(ECO_SOURCES)/rtl -w build/gating/rtl_$(ECO_NAME)
 	tests/gating/run.sh -r $(LANES3_SOURCES)/rtl -w build/gating/rtl_lanes3
 	@rm -rf build/gating/lane2_bad && mkdir -p build/gating/lane2_bad && cp -r $(LANES3_SOURCES)/rtl $(LANES3_SOURCES)/model build/gating/lane2_bad \
 	  && patch -p1 -d build/gating/lane2_bad --quiet < tests/cases/gating_lane2_stage5_on.patch
@@ -173,7 +171,7 @@ gating: eco_sources lanes3_sources
 gating_mutants:
 	tests/gating/mutants.sh build/gating/mutants
 
-# Load rule of the fabric's copy of the error capture word, on the RTL of 1.1
+# Load rule of the fabric's copy of the error capture word, on the RTL
 # at the grade's 0.8 ns and on the three-lane derivative, and the same bench
 # against faulty copies of each, which must fail
 ERROR_CAPTURE_WORK ?= build/error_capture
@@ -186,15 +184,14 @@ error_capture_mutants: grade_sources lanes3_sources
 	tests/error_capture/mutants.sh -s $(GRADE_SOURCES) -p 0.8 -w $(ERROR_CAPTURE_WORK)/mutants_1250mhz
 	tests/error_capture/mutants.sh -s $(LANES3_SOURCES) -w $(ERROR_CAPTURE_WORK)/mutants_lanes3
 
-# Continuous integration: lock, RTL and bench of release 1.0, of the ECO's
-# patched copy, of the 1.25 GHz grade and of the three-lane derivative, with
-# mutants and coverage of 1.0 and of the grade, whose RTL and bench are the
-# ECO's; the clock gating and error capture benches and their faulty copies;
-# the constraints before routing on the synthesized
-# netlists of 1.0 and of the grade; and the derivative's flow through
-# placement with the floorplan and scan check and the constraints on its
-# placed database. Every release shares the flow scripts, so only the
-# derivative is placed here, beside the function checks.
+# Continuous integration: lock, RTL and bench of release 1.2, of the 1.25 GHz
+# grade and of the three-lane derivative, with mutants and coverage of 1.2
+# and of the grade; the clock gating and error capture benches and their
+# faulty copies; the constraints before routing on the synthesized netlists
+# of 1.2 and of the grade; and the derivative's flow through placement with
+# the floorplan and scan check and the constraints on its placed database.
+# Every release shares the flow scripts, so only the derivative is placed
+# here, beside the function checks.
 CI_JOBS ?= 7
 ci: libs
 	@status=0; \
@@ -206,9 +203,6 @@ ci: libs
 
 ci_function:
 	signoff run signoff/eif.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/ci
-	$(MAKE) eco_sources
-	signoff run signoff/eif_$(ECO_NAME).toml --only lock,design,bench -j $(CI_JOBS) \
-	  --out build/signoff/ci-$(ECO_NAME)
 	$(MAKE) grade_sources
 	signoff run signoff/eif_1250mhz.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out build/signoff/ci-1250mhz
@@ -231,11 +225,11 @@ ci_flow:
 	signoff run signoff/eif_lanes3.toml --early $(LANES3_RESULTS)/6_place.odb -j $(CI_JOBS) \
 	  --out build/signoff/ci-early-lanes3
 
-# Sign-off: release 1.0 to GDS with the signoff command and the project's own
-# checks, then the same for the release 1.1 ECO on its routed database and
-# for the 1.25 GHz grade; beside them the three-lane derivative, whose build
-# is the longest. Every part runs, and each target fails if any of its parts
-# fails. With make -j2 the derivative is built beside the three releases.
+# Sign-off: release 1.2 to GDS with the signoff command and the project's own
+# checks, then the same for the 1.25 GHz grade; beside them the three-lane
+# derivative, whose build is the longest. Every part runs, and each target
+# fails if any of its parts fails. With make -j2 the derivative is built
+# beside the two other releases.
 signoff: signoff_releases signoff_new
 
 signoff_new: lanes3
@@ -246,7 +240,6 @@ signoff_releases: gds
 	signoff run signoff/eif.toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco_mtu_tags_signoff || status=1; \
 	$(MAKE) --no-print-directory grade_1250mhz_signoff || status=1; \
 	exit $$status
 

@@ -34,7 +34,7 @@
     "plusargs": ["+test=workload", "+test=chains", "+test=errors", "+test=gaps", "+test=access",
                  "+test=ahb", "+test=core_reset +seed=3", "+test=fabric_reset +seed=5",
                  "+test=both_resets +seed=7", "+test=readback_wait",
-                 "+test=scan_hold +seed=11"]
+                 "+test=scan_hold +seed=11", "+test=mtu_tags"]
   },
   "spec": "doc/specification.rst",
   "model": "model/eif_model_pkg.sv",

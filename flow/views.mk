@@ -1,5 +1,5 @@
 # Hand-off views of the routed block, included by the Makefile
-#   make views | views_1_0 | views_only | views_pin_order
+#   make views | views_only | views_pin_order
 
 export VIEWS_DIR ?= build/views
 export VIEWS_WORK = $(RESULTS_DIR)/views_work
@@ -13,15 +13,11 @@ VIEW_NAMES := clock_report.txt eif.gds eif.lef eif.v eif_ff.lib eif_ff.spef eif_
   eif_shift_ff.sdc eif_shift_ss.sdc eif_ss.lib eif_ss.spef pin_order.csv
 STA := sta -no_init -no_splash -exit
 
-.PHONY: views views_1_0 views_only views_pin_order
+.PHONY: views views_only views_pin_order
 
-# The views of the current release, 1.1, from the ECO's database; those of
-# release 1.0 by views_1_0
-views: eco_mtu_tags
-	@$(MAKE) --no-print-directory views_only RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports
-
-views_1_0: gds
-	@$(MAKE) --no-print-directory views_only VIEWS_DIR=build/views_1_0
+# The views of release 1.2 from its routed database
+views: gds
+	@$(MAKE) --no-print-directory views_only
 
 # The views of the routed database as it stands, without rebuilding it. Every
 # view comes from $(RESULTS_DIR)/6_final.odb and is read back by its consumer

@@ -5,7 +5,9 @@
 // wait state because its index and copy can only be checked against hwdata.
 // Each channel holds its command while busy, raises its request once the
 // acknowledge is low and ends the access on the acknowledge or, as aborted,
-// on the core's reset state.
+// on the core's reset state. A command written while the core's reset state
+// is seen is refused in its address phase, so every command taken commits with
+// the core out of reset and only a core reset that starts after it aborts it.
 module eif_ahb_slave
   import eif_pkg::*;
 #(
@@ -112,8 +114,9 @@ module eif_ahb_slave
   assign locked = ((is_wdata || word == WORD_WCOMMAND) && (write_busy || write_commit))
                   || (word == WORD_RCOMMAND && (read_busy || read_commit));
 
+  // A command is refused while the core's reset state is seen.
   assign refused = hsize != 3'd2 || haddr[1:0] != 2'd0 || !mapped
-                   || (hwrite && (read_only || locked));
+                   || (hwrite && (read_only || locked || (is_command && core_reset)));
 
   // Command range check in the wait state
   always_comb begin

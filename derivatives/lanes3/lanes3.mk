@@ -1,12 +1,11 @@
-# Release 3.0: the three-lane derivative of release 1.1, included by the Makefile
+# Release 3.1: the three-lane derivative of release 1.2, included by the Makefile
 #   make lanes3 | lanes3_place | lanes3_signoff | views_lanes3 | mutant_26
 
 LANES3_DIR := derivatives/lanes3
 LANES3_RESULTS := build/eif_lanes3
 LANES3_SOURCES := $(LANES3_RESULTS)/src
-# Release 1.1's patches, then the derivative's own
-LANES3_PATCHES := eco/mtu_tags/rtl.patch eco/mtu_tags/model.patch eco/mtu_tags/tb.patch \
-  $(sort $(wildcard $(LANES3_DIR)/*.patch))
+# The derivative's own patches on the shared RTL, model and bench
+LANES3_PATCHES := $(sort $(wildcard $(LANES3_DIR)/*.patch))
 LANES3_MAKE := $(MAKE) --no-print-directory LANES=3 SPEED_GRADE=1000mhz RESULTS_DIR=$(LANES3_RESULTS)
 
 .PHONY: lanes3_sources lanes3 lanes3_place lanes3_signoff views_lanes3 mutant_26

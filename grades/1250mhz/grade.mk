@@ -1,12 +1,11 @@
-# Release 2.0: the 1.25 GHz speed grade of release 1.1, included by the Makefile
+# Release 2.1: the 1.25 GHz speed grade of release 1.2, included by the Makefile
 #   make grade_1250mhz | grade_1250mhz_place | grade_1250mhz_signoff | views_1250mhz
 
 GRADE_DIR := grades/1250mhz
 GRADE_RESULTS := build/eif_1250mhz
 GRADE_SOURCES := $(GRADE_RESULTS)/src
-# Release 1.1's patches, then the grade's own, if any
-GRADE_PATCHES := eco/mtu_tags/rtl.patch eco/mtu_tags/model.patch eco/mtu_tags/tb.patch \
-  $(sort $(wildcard $(GRADE_DIR)/*.patch))
+# The grade's own patches on the shared RTL, model and bench, if any
+GRADE_PATCHES := $(sort $(wildcard $(GRADE_DIR)/*.patch))
 GRADE_MAKE := $(MAKE) --no-print-directory SPEED_GRADE=1250mhz RESULTS_DIR=$(GRADE_RESULTS)
 
 .PHONY: grade_sources grade_1250mhz grade_1250mhz_place grade_1250mhz_signoff views_1250mhz
