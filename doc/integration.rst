@@ -298,8 +298,9 @@ Scan uses 12 chains at up to 100 MHz: chains 0 to 9 hold 572 ``core_clk``
 flops each and chain 10 holds 565, and chain 11 holds the 583 ``fabric_clk``
 flops. ``scan_in[n]`` and ``scan_out[n]`` sit in pairs on the south edge.
 Every link inverts (the scan flop has only an inverting output), so chains
-10 and 11 invert end to end and the others do not. The reset synchronizer
-stages are not on any chain.
+10 and 11 invert end to end and the others do not. The first flop of each
+two-flop synchronizer and both flops of the core reset synchronizer stay out
+of the chains, and the second flops are on them.
 
 ``scan_en`` selects shift and opens every clock gate. ``test_mode`` bypasses
 the core reset synchronizer, so ``core_rst_n`` is then a tester-driven

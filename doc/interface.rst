@@ -45,7 +45,8 @@ Descriptor links
 A lane accepts a descriptor at a rising edge of ``core_clk`` at which
 ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is low:
 
-* from the moment ``core_rst_n`` falls until at most 6 edges after it rises;
+* from the moment ``core_rst_n`` falls until it rises, and it may be low at
+  up to 6 edges after ``core_rst_n`` rises and is high from the 7th;
 * for exactly one cycle, on every lane, for each table write.
 
 It is high at every other edge. It never depends on ``in_valid``.
@@ -53,11 +54,14 @@ It is high at every other edge. It never depends on ``in_valid``.
 A descriptor accepted at edge *n* is delivered at edge *n+11*: ``out_valid``
 is high for the one cycle after that edge, and ``out_desc``,
 ``out_mtu_exceeded`` and ``out_parity_error`` carry its result. While
-``out_valid`` is low these outputs hold the last descriptor delivered. After a
-core reset ``out_mtu_exceeded`` and ``out_parity_error`` are 0 and
-``out_desc`` is undefined until the next delivery. Each accepted
-descriptor is delivered exactly once and in order, unless a core reset flushes
-it, in which case it is not delivered at all.
+``out_valid`` is low these outputs hold the last descriptor delivered. Each
+accepted descriptor is delivered exactly once and in order, unless a core
+reset flushes it, in which case it is not delivered at all.
+
+Descriptors due at the first 3 edges after ``core_rst_n`` falls may still be
+delivered, with their results, and none later. From the 4th edge
+``out_valid`` is low and ``out_mtu_exceeded`` and ``out_parity_error`` are 0
+until the next delivery, while ``out_desc`` is undefined.
 
 From release 1.1 on, ``out_mtu_exceeded`` counts the tags that the rewrite
 block will push. It is set when ``length`` plus 4 for the outer tag (when
@@ -84,8 +88,8 @@ data is on ``ahb_hrdata`` in the data phase. The one exception is a word
 write of WCOMMAND or RCOMMAND, which has exactly one wait state
 (``ahb_hreadyout`` low, ``ahb_hresp`` low), because its index and copy can only
 be checked against ``ahb_hwdata``, which arrives in the data phase. A command
-write refused at its address phase (wrong size, misaligned, busy) gets the
-ERROR response without the wait state. A transfer gets the two-cycle
+write refused at its address phase (wrong size, misaligned, busy, core in
+reset) gets the ERROR response without the wait state. A transfer gets the two-cycle
 ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high)
 and has no effect when:
 
@@ -94,6 +98,8 @@ and has no effect when:
 * it writes a read-only register;
 * it writes a write data word or the write command while a write is busy;
 * it writes the read command while a read-back is busy;
+* it writes the write or read command while STATUS shows the core in reset
+  (bit 4);
 * a command's index is beyond its table (VRF 1,023, VLAN 511, LAG 255, port
   63), or a read command's copy is L or more.
 
@@ -132,8 +138,10 @@ and are ignored on write.
 Write
 ~~~~~
 
-A write of WCOMMAND sets write busy from the end of its data phase. Busy
-clears once the entry is written in every copy. The table write itself
+A write of WCOMMAND sets write busy from the end of its data phase, so a
+transfer whose address phase is at that edge already finds the channel busy.
+Busy clears once the entry is written in every copy, within 16 fabric cycles
+of the end of the WCOMMAND data phase. The table write itself
 happens 4 to 16 core cycles after the command is written. A lookup accepted
 after the write's bubble sees the new entry, so software that reads STATUS and
 finds write busy clear knows that every later descriptor sees the entry.
@@ -141,7 +149,11 @@ finds write busy clear knows that every later descriptor sees the entry.
 Read-back
 ~~~~~~~~~
 
-A write of RCOMMAND sets read-back busy. When busy clears, RDATA0-7 hold the
+A write of RCOMMAND sets read-back busy from the end of its data phase, so a
+transfer whose address phase is at that edge already finds the channel busy.
+A read-back whose lane gives its table a slot at once, as an idle lane does,
+completes within 16 fabric cycles of the end of the RCOMMAND data phase. When
+busy clears, RDATA0-7 hold the
 entry as stored, parity bits included, and no parity check is made. A
 read-back waits for a free slot in its lane's copy (``doc/specification.rst``,
 Read-back sequence), so under unbroken traffic that reads its table it stays
@@ -173,11 +185,15 @@ core reset during a write      the write is done in every copy or in none; STATU
 core reset during a read-back  STATUS shows read-back aborted, or the read-back completed
                                normally if its acknowledge arrived first; RDATA is unchanged
                                when aborted
-fabric reset, no access        lookups go on; registers with a reset return to it
+fabric reset, no access        lookups go on; registers with a reset return to it; an error
+                               capture held in the core shows again in ERROR_STATUS and
+                               ERROR_CAPTURE within 8 fabric cycles of the release
 fabric reset during a write    if the core had seen the request the write is done, otherwise
                                it is not; no acknowledge of it reaches the fabric
 fabric reset during a          abandoned if it had no slot yet; otherwise the read register
 read-back                      is loaded but RDATA is not
+command written while STATUS   refused with the ERROR response and has no effect
+bit 4 is 1
 =============================  ===============================================================
 
 The aborted bits of STATUS are cleared when the next command of their channel

@@ -349,6 +349,9 @@ core_clk    core_clk    1.0 ns  30 ps / 10 ps           southwest corner
 fabric_clk  fabric_clk  2.5 ns  75 ps / 10 ps           north edge
 ==========  ==========  ======  ======================  ===================
 
+In ``func`` both clocks run continuously. Behaviour with ``fabric_clk``
+stopped is not specified.
+
 The clocks are asynchronous to each other. Only single-bit levels cross
 between them, each through a two-flop synchronizer: the write and read
 requests and the error clear to the core, and the write and read
@@ -425,12 +428,13 @@ Test mode and scan
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both clock ports run at 100 MHz and ``scan_en`` and ``test_mode``
-are 1. Every flop but the synchronizer stages resets synchronously or not at
-all, so every such flop becomes a scan flop (ASAP7's scan flop has no
-asynchronous reset). Flops are swapped to ``SDFHx1`` after synthesis and the
-chains are stitched by placement order. Core and fabric flops never share a
-chain, a chain holds at most about 1,200 flops, and the synchronizer stages
-stay out of the chains. In ``test_mode`` the core reset synchronizer is
+are 1. Every flop but the two of the core reset synchronizer resets
+synchronously or not at all, so it can become a scan flop (ASAP7's scan flop
+has no asynchronous reset). Flops are swapped to ``SDFHx1`` after synthesis
+and the chains are stitched by placement order. Core and fabric flops never
+share a chain, and a chain holds at most about 1,200 flops. The first flop of
+each two-flop synchronizer and both flops of the core reset synchronizer stay
+out of the chains, and the second flops are on them. In ``test_mode`` the core reset synchronizer is
 bypassed from the pin. The clock gates' test enable is ``scan_en``.
 
 While ``test_mode`` or ``scan_en`` is 1, every SRAM's ``ce_in`` and
@@ -861,8 +865,9 @@ Scan
 
 The first synthesis has 9,728 flops. The fabric flops keep their own chain,
 and the other 11 chains share the core flops, about 850 each, under the
-limit of about 1,200. The reset synchronizers stay out of the chains as in
-release 1.0.
+limit of about 1,200. The first flop of each two-flop synchronizer and both
+flops of the core reset synchronizer stay out of the chains, and the second
+flops are on them.
 
 Floorplan
 ~~~~~~~~~
