@@ -41,8 +41,8 @@ endif
 # Regions: with a fanout above 0, the level-1 buffers of core_clk are grouped
 # into regions of that fanout within the diameter, each fed along a shortest
 # path from the clock pin by a spine of trunk buffers, and early regions get
-# delay buffers counted at their delay at SS. Releases 1.0 to 2.0 build the
-# balanced tree to a root at the centroid.
+# delay buffers counted at their delay at SS. The two-lane releases build
+# the balanced tree to a root at the centroid.
 ifeq ($(LANES),3)
 export CTS_REGION_FANOUT = 12
 export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -75,31 +75,22 @@ export GRT_REPAIR_HOLD ?= 1
 export ECO_HOLD_MARGIN_PS ?= 5
 # 0 only times and reports, and passes the routed database on unchanged
 export ECO_REPAIR ?= 1
-# The 1.25 GHz grade repairs hold on the extraction of its routed block and
-# joins kept wires cut inside their own pins before each route. The
+# The two-lane releases repair hold on the extraction of their routed block
+# and join kept wires cut inside their own pins before each route. The
 # three-lane derivative does the same and judges slew on the extraction too.
-# Releases 1.0 and 1.1 keep the stage as it was signed off, with hold
-# repaired on placement estimates.
-# They are set here and not taken from the environment, because the grade's
-# make runs below one for release 1.0 that exports its own values.
-# The derivative also balances its clock regions on the extraction before
-# the first route (flow/eco_clock.tcl) and repairs hold, and slew on the
-# extraction, in up to three rounds.
-ifeq ($(SPEED_GRADE),1250mhz)
-export ECO_HOLD_ON_EXTRACTION = 1
-export ECO_JOIN_CUT_WIRES = 1
-export ECO_SLEW_ON_EXTRACTION = 0
-export ECO_CLOCK_BALANCE = 0
-export ECO_HOLD_ROUNDS = 1
-else ifeq ($(LANES),3)
+# It also balances its clock regions on the extraction before the first
+# route (flow/eco_clock.tcl) and repairs hold, and slew on the extraction, in
+# up to three rounds. They are set here and not taken from the environment,
+# so that a release's make run below another's never inherits its values.
+ifeq ($(LANES),3)
 export ECO_HOLD_ON_EXTRACTION = 1
 export ECO_JOIN_CUT_WIRES = 1
 export ECO_SLEW_ON_EXTRACTION = 1
 export ECO_CLOCK_BALANCE = 1
 export ECO_HOLD_ROUNDS = 3
 else
-export ECO_HOLD_ON_EXTRACTION = 0
-export ECO_JOIN_CUT_WIRES = 0
+export ECO_HOLD_ON_EXTRACTION = 1
+export ECO_JOIN_CUT_WIRES = 1
 export ECO_SLEW_ON_EXTRACTION = 0
 export ECO_CLOCK_BALANCE = 0
 export ECO_HOLD_ROUNDS = 1
