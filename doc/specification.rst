@@ -380,7 +380,12 @@ every table entry and ends a pending access: the fabric side sees the core's
 reset state through its synchronizer, completes that access with the
 aborted status and drops the request. Because the core's request detectors
 reset to "request seen high", a request still high when the core reset ends
-is never executed. A write whose bubble has passed when the reset arrives is
+is never executed. The fabric's copy of the reset state falls up to 3 fabric
+cycles after the core's own reset ends, and the core can run a command in
+that time. The slave therefore refuses a WCOMMAND or RCOMMAND write with the
+ERROR response while its copy is high, so every command that it takes
+commits with the core out of reset and is aborted only by a core reset that
+starts after it. A write whose bubble has passed when the reset arrives is
 either done in every copy or in none, since all core flops reset at one edge.
 
 Fabric reset
@@ -659,11 +664,11 @@ estimated).
 Speed grade of 1.25 GHz
 -----------------------
 
-Release 2.0 is the block for the chip's faster grade, with ``core_clk`` at
-0.8 ns. Its function and cycle behaviour are those of release 1.1: 11 cycles
+Release 2.1 is the block for the chip's faster grade, with ``core_clk`` at
+0.8 ns. Its function and cycle behaviour are those of release 1.2: 11 cycles
 of latency, one descriptor per lane per cycle, and the MTU check that counts
 the pushed tags. Its outline, pins, pin order, SRAMs and corner clock entry
-are those of release 1.0, so it drops into the same place in the pipe. It is
+are those of release 1.2, so it drops into the same place in the pipe. It is
 implemented again from synthesis with the same flow scripts, selected by
 ``SPEED_GRADE=1250mhz``, and signed off as ``eif_1250mhz``.
 
@@ -809,16 +814,16 @@ core clock and scales with it, so about 115 mW is expected. The static drop
 of release 1.1, 0.82% on VDD and 0.76% on VSS, grows to about 1.0% on each
 rail, against the limit of 3%.
 
-Three-lane derivative (release 3.0)
+Three-lane derivative (release 3.1)
 -----------------------------------
 
-Release 3.0 is the block with three lanes and 24 SRAMs at 1.0 GHz. Its
-function and cycle behaviour are those of release 1.1: 11 cycles of latency,
+Release 3.1 is the block with three lanes and 24 SRAMs at 1.0 GHz. Its
+function and cycle behaviour are those of release 1.2: 11 cycles of latency,
 one descriptor per lane per cycle, and the MTU check that counts the pushed
 tags. The three lanes come nearer the planned size than two (29,907 cells at
 its first synthesis against 20,715 for release 1.1). The derivative has its
 own outline, floorplan, pins and clock tree, and is implemented from
-synthesis with the flow scripts of release 1.0, selected by ``LANES=3`` and
+synthesis with the same flow scripts, selected by ``LANES=3`` and
 built in ``build/eif_lanes3``. It is signed off as ``eif_lanes3``.
 
 Ports and pin order
@@ -1103,8 +1108,8 @@ about 0.9% each, against the limit of 3%.
 Flow
 ~~~~
 
-``LANES=3`` selects the derivative. It builds release 1.1's patched RTL with
-the derivative's own patches (``derivatives/lanes3/``), which set the lane
+``LANES=3`` selects the derivative. It builds the shared RTL with the
+derivative's own patches (``derivatives/lanes3/``), which set the lane
 count of the RTL and of the reference model, from which the testbench takes
 its own. No other RTL change was needed. The floorplan and pin stages take
 the lane count from the flow's settings, and the tree stage takes the
@@ -1117,6 +1122,6 @@ judges slew on the extraction instead of on placement estimates
 clock regions on the extraction (``ECO_CLOCK_BALANCE``), and it repairs hold
 in up to three rounds (``ECO_HOLD_ROUNDS``), because the route of each
 round's delay buffers moves other wires. Each round also buffers the input
-pins that the last extraction puts over their slew limit. Releases 1.0, 1.1 and 2.0 keep their settings,
-and their tree and ECO stages give the same databases byte for byte as
-before.
+pins that the last extraction puts over their slew limit. The two-lane
+releases judge and repair hold on the extraction in one round, without the
+clock balance and the slew check on the extraction.

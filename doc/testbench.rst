@@ -13,7 +13,7 @@ How the bench works
 We generate ``core_clk`` from ``+period_ns`` (1.0 ns by default) and
 ``fabric_clk`` at 2.5 ns, started 0.37 ns late plus 10 ps per unit of the
 seed's last digit, so the two clocks never share an edge. The 1.25 GHz
-grade runs release 1.1's patched bench with ``+period_ns=0.8`` on every run
+grade runs the same bench with ``+period_ns=0.8`` on every run
 (``grades/1250mhz/design.json``), so the crossings are exercised at a clock
 ratio of 3.125 to 1. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
 0 in every run but ``scan_hold``.
@@ -71,10 +71,10 @@ Lane count
 The bench has no lane count of its own. It takes L from ``LANES`` in the
 model package, and the block takes its count from the default of its own
 ``LANES`` parameter, because sign-off lets the bench override no parameter.
-Releases 1.0, 1.1 and 2.0 have two lanes. The three-lane derivative
-(release 3.0, ``derivatives/lanes3/``) patches both defaults to 3 in its copy
-of the sources and runs the bench of release 1.1 from that copy, so RTL,
-model and bench agree there with no bench patch of the derivative's own.
+Releases 1.2 and 2.1 have two lanes. The three-lane derivative
+(release 3.1, ``derivatives/lanes3/``) patches both defaults to 3 in its copy
+of the sources and runs the same bench from that copy, so RTL, model and
+bench agree there with no bench patch of the derivative's own.
 
 Every check that the bench makes per lane runs on every lane, and the
 workload's throughput figure is that of its lowest lane. Where a run singles
@@ -101,9 +101,8 @@ readback_wait  the idle copies 1 and 2 answer at once in turn, and the copy read
 
 The workload and the three reset runs pick the copy of each read-back at
 random from all copies, and ``set_traffic`` gives lane 0 its first density
-and every other lane its second. The summary line of ``mtu_tags`` comes from
-release 1.1's patch and prints lanes 0 and 1 only, while its checks cover
-every lane.
+and every other lane its second. The summary line of ``mtu_tags`` prints lanes 0
+and 1 only, while its checks cover every lane.
 
 Scan and capture
 ~~~~~~~~~~~~~~~~
@@ -160,6 +159,40 @@ enable without ``ce_in``, changes no entry and passes this run. That
 to the assertion in each bank of the RTL, like the write data register check
 below.
 
+Commands across the release of a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric sees the core's reset state through a synchronizer, so for a few
+fabric cycles after ``core_rst_n`` rises the core already runs while STATUS
+still shows it in reset. The end of the ``core_reset`` run (also alone as
+``+test=reset_command``) sends commands into that window. ``core_rst_n`` is
+held low for 10 fabric cycles, and a WCOMMAND for port entry 50 ends its data
+phase at each fabric edge from 4 before the release to 9 after it, one trial
+per edge. A WCOMMAND for entry 51 with the same WDATA follows in the next
+address phase and is sent again at once after every ERROR response until it
+is taken. The same sweep is then made with two RCOMMAND writes, the first
+to an idle lane's copy and the second to a lane at full rate.
+
+Each command may be refused with the ERROR response, done or aborted, and
+the bench checks that the entries agree with what was reported. A refused
+or aborted write leaves the entry old in every copy, and a done write has
+it new in every copy. STATUS is read at every fabric edge, and write busy
+may fall only after the second write's bubble on ``in_ready`` and after its
+port-table write edge, 8 core cycles later. A command that ended before the
+release must not be executed, and from 7 fabric cycles after it (4 core and
+3 fabric cycles of synchronizers, plus margin) the first command must be
+done. For read-backs RDATA must hold the entry when done and stay unchanged
+otherwise. The write data assertion in ``eif_access`` must stay quiet
+throughout. With the current RTL the first command is refused up to 5
+fabric edges after the release and done from 6 on, and the second is always
+done.
+
+The bench checks the write edge through the specified bubble-to-write offset
+and not at the macros, so a copy written late but before its read-back
+would be seen only by a lookup that falls in between. The release of
+``core_rst_n`` sits at one phase of the two clocks, since the seed moves the
+fabric clock in steps of 10 ps only.
+
 Runs
 ----
 
@@ -192,8 +225,9 @@ ahb            every register and unused bit, every        reset values, OKAY an
                ERROR case, IDLE and BUSY, hsel low, a      no effect on ERROR, read-back busy refuses a
                write right after an ERROR                  second read command but not a write
 core_reset     ``core_rst_n`` at random phases in full     ``in_ready`` low at once and at every edge,     R2, R4
-               traffic, and swept over every fabric        no delivery after the flush, STATUS in reset
-               cycle of a write and of a read-back         and aborted bits, entries of every copy
+               traffic, swept over every fabric cycle of   no delivery after the flush, STATUS in reset
+               a write and of a read-back, then commands   and aborted bits, entries of every copy,
+               across the release (below)                  command outcomes across the release
 fabric_reset   ``fabric_rst_n`` for 4 fabric cycles in     lookups unaffected, a transfer in the first     R2, R3
                traffic, and swept over a write and a       cycle after release, write done only if seen,
                read-back                                   RDATA kept, nothing replayed
@@ -208,14 +242,13 @@ scan_hold      tables filled, then at 100 MHz shift on     every entry of every 
                test_mode falls
 =============  ==========================================  ==============================================  ========
 
-Release 1.1
-~~~~~~~~~~~
+MTU and tags
+~~~~~~~~~~~~
 
-The MTU tag ECO patches the model and the bench along with the RTL
-(``eco/mtu_tags/``), and its sign-off runs the patched bench, which has a
-twelfth run. The other eleven runs are unchanged. The workload's random
-lengths and tags reach the new rule through the model, so the 1.0 RTL fails
-the patched workload as well as the new run.
+``mtu_tags`` checks that ``out_mtu_exceeded`` counts the tags that the
+rewrite block pushes. The workload's random lengths and tags reach the same
+rule through the model, so an RTL that compares ``length`` alone fails the
+workload as well as this run.
 
 =============  ==========================================  ==============================================  ========
 Run            Drives                                      Checks                                          Review
@@ -326,7 +359,7 @@ RTL                        Lanes   Core   Edges        New words  Edges held,   
 derivative (3.0)           3       1.0    2,669        141        270           6
 =========================  ======  =====  ===========  =========  ============  ========
 
-``make error_capture`` runs the bench on release 1.1's RTL from the grade's
+``make error_capture`` runs the bench on the RTL from the grade's
 sources at 0.8 ns and on the derivative's at 1.0 ns, and ``make
 error_capture_mutants`` runs it on a copy of each with mutant 105's change
 (``tests/cases/error_capture_mutants/``), which must fail. Both copies fail at
