@@ -92,6 +92,8 @@ F16    ad7dbba (26)  2 and 3  sign-off, all four  +62.2     0         +4.4      
 F16-R  ad7dbba       3        sign-off, release   +74.0     0         +4.8         0         0        SIGNOFF PASS with --release, 29   release_3_0.rst
                                                                                                       pass
 B9     38062cd       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.6 minutes, all pass            release_3_0.rst
+K1     d39905d (27)  2        sign-off, 1.2       +203.8    0         +5.1         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
+                                                                                                      written, 92.2 mW
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -215,3 +217,7 @@ the stages already stamped. Slack is the grade's.
 synthesis. Slack is the grade's. The derivative's setup is +74.0 ps at SS
 and its hold +4.8 ps at FF, as in T12.
 
+(27) K1 is ``make gds NUM_THREADS=8`` from synthesis in an empty build
+folder with the RTL and flow of ``d39905d`` (release 1.2), then ``signoff
+run signoff/eif.toml --record``, the clock report and the project's checks.
+Slack is sign-off's.

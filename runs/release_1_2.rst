@@ -1,0 +1,119 @@
+Releases 1.2, 2.1 and 3.1: commands refused while the core is in reset
+======================================================================
+
+The cause
+---------
+
+The fabric side of the write and read-back channels ended a busy access as
+aborted whenever its two-flop copy of the core's reset state (``core_reset``
+in ``eif_ahb_slave``) was high, but it took commands at any time. That copy
+falls 1 to 3 fabric cycles after the core's own synchronous reset ends. A
+WCOMMAND whose data phase ended in that window raised its request to a core
+that was already running. The core copied the command and wrote the entry,
+while the fabric saw ``core_reset`` still high one edge later, reported the
+write aborted and dropped the request. A second WCOMMAND pipelined behind it
+then reached ``eif_access`` while the first write's schedule was still
+running, and the write data assertion there stopped the simulation::
+
+    %Error: eif_access.sv:128: Assertion failed in eif_tb.dut.u_access
+
+The same window let the fabric report a read-back aborted that the core had
+served. No wrong data was seen there, since the read register is loaded only
+on the acknowledge.
+
+The fix
+-------
+
+``eif_ahb_slave`` now refuses a WCOMMAND or RCOMMAND write in its address
+phase, with the ERROR response and no wait state, while ``core_reset`` is
+high (``refused`` gains ``is_command && core_reset``). Every command taken
+then commits with the core out of reset, and the abort path is left for a
+core reset that starts during an access. The request and acknowledge
+handshake already holds a new request until the core has dropped the last
+acknowledge, which it raises only at the end of a write's schedule, so the
+core never starts a write while the previous one is in flight. A fabric
+reset alone drops the request without waiting for the acknowledge. The next
+request then rises at the earliest 7 fabric edges (17.5 ns) after the last
+edge at which the old one was high: 4 edges of reset, the address phase and
+the wait state. The core saw the old request at most 3 core cycles after
+that edge, and its write schedule ends 11 core cycles after it starts, so the
+old write has ended by 14 ns at 1.0 GHz and by 11.2 ns at 1.25 GHz. The core RTL is unchanged. The interface lists the new ERROR case
+and its row in the Resets and accesses table.
+
+The MTU tag change of release 1.1, until then a patch applied to a copy
+(``eco/mtu_tags/``), is now in ``rtl/``, ``model/`` and ``tb/``, so all three
+new releases build the same RTL and bench, the grade as it is and the
+derivative with its lane-count patches. The ECO's scripts and patches stay in
+the tree and build, with releases 1.0, 1.1, 2.0 and 3.0, at ``759de10``.
+
+The test
+--------
+
+The ``core_reset`` run ends with a sweep of command pairs across the release
+of ``core_rst_n`` (``doc/testbench.rst``, also ``+test=reset_command``).
+It was written from the interface and the specification without the RTL.
+With ``eif_ahb_slave.sv`` of ``759de10`` and everything else as committed, it
+fails at the second trial::
+
+    BENCH FAIL offset -3: write of port entry 51 reported aborted after its in_ready bubble (test core_reset, core cycle 9228, time 9227900)
+
+Runs of that RTL one offset at a time, from a scratch copy of the bench that
+is not committed, also fired the assertion above at offsets 1 and 2 and
+passed at -1, 0 and 3 to 9. With the fixed RTL every trial passes. The first
+command is refused up to offset 5 and done from offset 6, the second is done
+after 0 to 5 refusals, and neither is ever aborted. Ten seeds of
+``+test=reset_command`` pass. The read-back sweep found nothing wrong with
+the old RTL either, so the write sweep alone shows the fault.
+
+Sign-off's mutant draw is unchanged by the fix. In release 1.2 the bench
+catches 27 of 30 (90%) and 18 of 20 in control logic (90%), the same five
+gated-clock survivors as before, and at 0.8 ns 90% and 85% with mutant 105
+as before (``doc/testbench.rst``).
+
+Release 1.2, run K1
+-------------------
+
+Run K1 is ``make gds NUM_THREADS=8`` from synthesis in an empty build
+folder, at the RTL and flow of ``d39905d``, with the derivative's build
+beside it, then ``signoff run signoff/eif.toml --record``, the clock report
+and the project's checks. The two-lane ECO stage now takes the grade's
+settings (hold judged and repaired on the extraction, kept wires cut inside
+their own pins joined), since 1.2 is a new implementation and release 1.0's
+stage judged hold on placement estimates.
+
+=================  ======  =========  ==================  ========================
+Stage              Time    Setup SS   Hold FF             Notes
+=================  ======  =========  ==================  ========================
+synthesis to pdn   ~1 min  n/a        n/a                 20,837 cells synthesized
+placement          127 s
+clock tree         97 s
+global route       168 s   +187.1 ps  +10.0 ps            no overflow
+detailed route     620 s                                  0 violations
+ECO stage          1114 s  +203.8 ps  +1.5 ps, then +5.1  11 slew buffers, then 11
+                                                          hold endpoints repaired
+finish and GDS     79 s
+=================  ======  =========  ==================  ========================
+
+Sign-off gave ``SIGNOFF PASS eif: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` and wrote the 16 rows of ``eif``
+in ``runs/signoff.csv``. Against release 1.0 (F8):
+
+=====================================  =================  =================
+Figure                                 1.0 (F8)           1.2 (K1)
+=====================================  =================  =================
+setup, func, SS                        +188.8 ps          +203.8 ps
+hold, FF                               +5.1 ps            +5.1 ps
+cells synthesized                      20,752             20,837
+standard cells, routed                 27,152             27,262
+power, TT, workload (SRAMs estimated)  92.3 mW            92.2 mW
+IR drop VDD / VSS                      0.81% / 0.75%      0.87% / 0.77%
+core_clk insertion, SS                 268.3 to 323.0 ps  256.4 to 314.3 ps
+core_clk skew, SS / FF                 54.6 / 38.3 ps     57.9 / 41.1 ps
+hold buffers                           4.76%              5.08%
+SLVT cells                             3.26%              3.24%
+=====================================  =================  =================
+
+The clock report (``runs/clock_report_1_2.txt``) and every project check
+pass: 12 chains and 6,868 flops shifted, no control output unknown after
+reset on the RTL and the final netlist, utilization 55.26%. The worst paths
+of each mode and corner are in ``runs/worst_paths_1_2.txt``.
