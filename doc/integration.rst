@@ -8,12 +8,10 @@ beyond ``doc/interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views of the current release, 1.1, into
-``build/views/``, all from the ECO's routed database
-``build/eif_mtu_tags/6_final.odb``. ``make views_1_0`` writes those of
-release 1.0 from ``build/eif/6_final.odb`` into ``build/views_1_0/``, and
-``make views_only`` writes the views of a given ``RESULTS_DIR`` again without
-running the flow first.
+``make views`` writes the hand-off views of release 1.2 into
+``build/views/``, all from its routed database ``build/eif/6_final.odb``,
+and ``make views_only`` writes the views of a given ``RESULTS_DIR`` again
+without running the flow first.
 
 ============  ====================================  ===================================================
 View          Files                                 Contents
@@ -59,25 +57,29 @@ they hold for this route only.
 the pin stage writes. ``make views_pin_order`` copies a new build's file over
 it, so that a change of the pins shows as a change of this file.
 
-Release 1.1
+Release 1.2
 ~~~~~~~~~~~
 
-Release 1.1 changes only the logic in front of the two ``out_mtu_exceeded``
-registers, which now add the pushed tags to the length (``doc/interface.rst``).
-It is an ECO on release 1.0's routed database, and its sign-off holds the
-outline, the pins and their order, the clock tree and the place of every
-other cell to 1.0's.
+Release 1.2 replaces releases 1.0 and 1.1. Its function is that of 1.1, with
+the MTU check that counts the pushed tags, and the slave now refuses a
+WCOMMAND or RCOMMAND write with the ERROR response while STATUS bit 4 shows
+the core in reset (``doc/interface.rst``). A driver that writes a command
+right after a core reset must wait for that bit to read 0, or write the
+command again after an ERROR.
 
-The pipe integrator must take again every view that carries the logic or
-its timing: the netlist, the GDS, both SPEF files and both Liberty models,
-and the shipped SDC, whose mean clock arrival comes from the new route. The
-LEF, the pin order, the outline, the supply pins and the clock pin's load
-are those of 1.0, and so is the core clock's tree. Its mean arrival at the
-registers, from which the port budgets count, moved from 267.8 to 267.9 ps at
-SS and stayed at 186.2 ps at FF, and its latest sink from 323.0 to 323.7 ps
-at SS, through the coupling of the new wires. The pipe's floorplan, pin
-assignment and clock spine therefore stay as they are. The figures of each
-release are in ``runs/`` (``runs/release_1_0.rst``, ``runs/eco_mtu_tags.rst``).
+The block is implemented again from synthesis, so the pipe must take every
+view again. The outline, every pin's edge, order, layer, place and width
+(``views/pin_order.csv``), the supply pins on M8 and M9 and the clock pin's
+place are those of 1.0. In run K1 ``core_clk`` arrives at 256.4 to 314.3 ps
+at SS and 175.4 to 216.5 ps at FF (``runs/clock_report_1_2.txt``), against
+268.3 to 323.0 ps and 185.8 to 224.1 ps in release 1.0, so the pipe's clock
+spine need not change. The register nearest the mean arrival, which the
+shipped SDC files name, sees 278.0 ps at SS and 192.1 ps at FF (late). The
+views were written from K1's database and read back, the pin order equal to
+the committed one and the shipped SDC within 0.001 ps of the project's
+constraints in both modes at SS and FF. Run K1 draws 92.2 mW at TT on the
+workload (an estimate, since the SRAM views are typical only), and the
+block's own static drop is 0.87% on VDD (6.1 mV) and 0.77% on VSS.
 
 Release 2.0, the 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,11 +249,12 @@ Clocks and resets
 
 ``core_clk`` must be connected at its pin at the southwest corner from the
 pipe's clock spine tap. The block's own tree balances every flop and SRAM
-clock pin behind that pin. In run F8 the insertion delay was 268.3 to
-323.0 ps at SS and 185.8 to 224.1 ps at FF, with 54.6 ps and 38.3 ps of skew
-(``runs/clock_report.txt``), and the spine must allow for it. The pin's load
-is the first trunk buffer (a BUFx16f, 2.3 to 2.8 fF from SS to FF) and its
-wire, 2.5 to 3.5 fF in all as extracted in F8. The constraints drive every
+clock pin behind that pin. In run K1 (release 1.2) the insertion delay is
+256.4 to 314.3 ps at SS and 175.4 to 216.5 ps at FF, with 57.9 ps and
+41.1 ps of skew (``runs/clock_report_1_2.txt``), and the spine must allow
+for it. The pin's load is the first trunk buffer (a BUFx16f, 2.3 to 2.8 fF
+from SS to FF) and its wire, 2.5 to 3.5 fF in all as extracted in run F8 of
+release 1.0, whose tree structure K1 keeps. The constraints drive every
 input, the clock ports too, from a BUFx4_ASAP7_75t_L, and the figures above
 count from the port through that driver, which added 4 to 6 ps at SS. A
 faster spine edge than that driver's (16 to 18 ps of slew at SS) only makes
@@ -284,11 +287,10 @@ Power
 The block's supply pins are the M8 and M9 straps of its grid, 1.6 um wide at
 a pitch of 21.6 um, which the chip's grid lands on. Signals of the block use
 M1 to M7 only, and the abstract blocks those layers over the whole block, so
-the chip may use M8 and M9 between the straps. In run F8 the block drew
-92.3 mW at TT in the functional workload, 69.6 mW of it in the SRAMs (an
-estimate from the typical-only SRAM views and the specification's macro
-powers), and its own static drop, fed from the M9 pins, was 0.81% on VDD
-(5.7 mV) and 0.75% on VSS. The chip's grid therefore has about 2.2% of the
+the chip may use M8 and M9 between the straps. In run K1 the block draws
+92.2 mW at TT in the functional workload (an estimate from the typical-only
+SRAM views and the specification's macro powers), and its own static drop,
+fed from the M9 pins, is 0.87% on VDD (6.1 mV) and 0.77% on VSS. The chip's grid therefore has about 2.2% of the
 3% per rail left down to the M9 pins.
 
 Test
@@ -312,7 +314,7 @@ lengths, and then lowers ``test_mode``. Both must be 0 in functional mode.
 Open items
 ----------
 
-The block is signed off in run F8, whose views these are. Hold at FF keeps
-5.1 ps inside the block, the ECO stage's margin. Flat timing at the pipe can
+Release 1.2 is signed off in run K1, whose views these are. Hold at FF
+keeps 5.1 ps inside the block, the ECO stage's margin. Flat timing at the pipe can
 take a few ps of that, so the pipe should time the block flat with its SPEF
 before its own sign-off. The README keeps the current state.
