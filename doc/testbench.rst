@@ -370,8 +370,8 @@ the synchronized valid low``).
 Mutants that survive
 --------------------
 
-Five of sign-off's drawn mutants survive the main bench, in release 1.0 and
-in the ECO's patched RTL alike, since the draw is the same. Each changes
+Five of sign-off's drawn mutants survive the main bench in release 1.2, as
+they did in releases 1.0 and 1.1, since the draw is the same. Each changes
 when a clock gate opens, which the pins can't show, and the gating bench
 catches each of them when the same change is made in a copy of the RTL:
 
@@ -395,8 +395,8 @@ lane, or at lane 0 through the lane's parameter, where sign-off's mutant
 touches lane 0's instance alone. None of the five is equivalent to the
 design, since each changes a gated clock, so no equivalence proof was run
 for them. Sign-off's mutant rates are unchanged by the gating bench, which
-it does not run: 90% over all modules and 90% in control logic, for 1.0 and
-for the ECO's RTL.
+it does not run: 90% over all modules and 90% in control logic for release
+1.2 (run K1).
 
 The 1.25 GHz grade draws the same mutants. At 0.8 ns mutant 105 (control),
 the inverted load condition of the fabric's error capture word, survives as

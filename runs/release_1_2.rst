@@ -117,3 +117,59 @@ The clock report (``runs/clock_report_1_2.txt``) and every project check
 pass: 12 chains and 6,868 flops shifted, no control output unknown after
 reset on the RTL and the final netlist, utilization 55.26%. The worst paths
 of each mode and corner are in ``runs/worst_paths_1_2.txt``.
+
+Release 3.1, run K3
+-------------------
+
+Run K3 is ``make lanes3 NUM_THREADS=8`` from synthesis in an empty build
+folder at the RTL and flow of ``d39905d``, beside K1 and K2, then ``signoff
+run signoff/eif_lanes3.toml --record``, the clock report, the project's
+checks and ``make mutant_26``. The derivative's flow is that of release 3.0.
+
+=================  ======  =========  ==================  ========================
+Stage              Time    Setup SS   Hold FF             Notes
+=================  ======  =========  ==================  ========================
+synthesis to pdn   ~2 min  n/a        n/a                 29,671 cells synthesized
+placement          198 s
+clock tree         311 s
+global route       556 s   +136.6 ps  +8.8 ps             no overflow
+detailed route     1105 s                                 0 violations
+ECO stage          2873 s  +83.0 ps   -1.1 ps, then +4.8  regions balanced (8 delay
+                                                          buffers removed, 32
+                                                          added), 153 then 6 hold
+                                                          endpoints, three routes
+finish and GDS     148 s
+=================  ======  =========  ==================  ========================
+
+The ECO stage needed three detailed routes against four in F16, and took
+48 minutes against 119. Sign-off gave ``SIGNOFF PASS eif_lanes3: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`` and wrote
+the 16 rows of ``eif_lanes3`` in ``runs/signoff.csv``. Against release 3.0
+(T12):
+
+=====================================  =================  =================
+Figure                                 3.0 (T12)          3.1 (K3)
+=====================================  =================  =================
+setup, func, SS                        +74.0 ps           +113.2 ps
+hold, worst of all corners             +4.8 ps            +3.7 ps (SS, from
+                                                          ``scan_in[0]``)
+cells synthesized                      29,883             29,671
+standard cells, routed                 41,914             40,871
+power, TT, workload (SRAMs estimated)  141.1 mW           140.7 mW
+IR drop VDD / VSS                      0.79% / 0.62%      0.82% / 0.70%
+core_clk insertion, SS                 281.7 to 344.1 ps  273.9 to 342.5 ps
+core_clk skew, SS / FF                 62.4 / 49.7 ps     68.6 / 52.1 ps
+hold buffers                           7.53%              6.62%
+SLVT cells                             3.65%              3.72%
+mutants, all / control                 90% / 95%          90% / 95%
+=====================================  =================  =================
+
+The worst setup path is again a read-back into the read register, now from
+lane 0's port level. The worst hold is at SS, from the scan input of chain 0
+to its first flop. The ECO stage's last round found no flop or SRAM input
+under its 5 ps margin, while sign-off reads 3.7 ps on this path from an
+input port. The difference was not traced. The four survivors of the
+mutant draw are those of 3.0 (26, 27, 28 and 107). The clock report
+(``runs/clock_report_3_1.txt``) and every project check pass: 12 chains and
+9,721 flops shifted, no control output unknown after reset, utilization
+55.60%. The worst paths are in ``runs/worst_paths_3_1.txt``.

@@ -94,6 +94,8 @@ F16-R  ad7dbba       3        sign-off, release   +74.0     0         +4.8      
 B9     38062cd       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.6 minutes, all pass            release_3_0.rst
 K1     d39905d (27)  2        sign-off, 1.2       +203.8    0         +5.1         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
                                                                                                       written, 92.2 mW
+K3     d39905d (28)  3        sign-off, 3.1       +113.2    0         +3.7         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
+                                                                                                      written, ECO 48 minutes
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -221,3 +223,8 @@ and its hold +4.8 ps at FF, as in T12.
 folder with the RTL and flow of ``d39905d`` (release 1.2), then ``signoff
 run signoff/eif.toml --record``, the clock report and the project's checks.
 Slack is sign-off's.
+
+(28) K3 is ``make lanes3 NUM_THREADS=8`` from synthesis in an empty build
+folder with the RTL and flow of ``d39905d`` (release 3.1), then ``signoff
+run signoff/eif_lanes3.toml --record``, the clock report, the project's
+checks and ``make mutant_26``. Slack is sign-off's; the worst hold is at SS.
