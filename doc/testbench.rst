@@ -141,8 +141,11 @@ dropped and sent again while the core still runs the first write, which the
 write data assertion in the RTL rejects.
 
 Each phase must show the write bubbles on ``in_ready`` given in the table and
-accept descriptors in at least a quarter of its cycles, or the run fails,
-because it would not have tested the hold. The run then leaves test mode in
+accept as many descriptors as a quarter of its cycles, or the run fails,
+because it would not have tested the hold. On a netlist with scan chains the
+ready flops shift chain data while ``scan_en`` is 1, so ``in_ready`` is low
+far more often than in the RTL, and a phase that is short of either count
+runs on, up to twice its length, until it has them. The run then leaves test mode in
 the order the specification gives for a tester. With ``scan_en`` already low,
 the inputs go idle, the clocks return to their functional periods, and both
 resets are applied at their minimum lengths with ``test_mode`` still 1.

@@ -118,6 +118,70 @@ pass: 12 chains and 6,868 flops shifted, no control output unknown after
 reset on the RTL and the final netlist, utilization 55.26%. The worst paths
 of each mode and corner are in ``runs/worst_paths_1_2.txt``.
 
+Release 2.1, run K2
+-------------------
+
+Run K2 is ``make grade_1250mhz NUM_THREADS=8`` from synthesis in an empty
+build folder at the RTL and flow of ``d39905d``, started once K1 had built,
+then ``signoff run signoff/eif_1250mhz.toml --record`` with
+``CLOCK_PERIOD_PS=800``, the clock report and the project's checks. The
+grade's flow is that of release 2.0.
+
+=================  ======  =========  ==================  ========================
+Stage              Time    Setup SS   Hold FF             Notes
+=================  ======  =========  ==================  ========================
+synthesis to pdn   ~2 min  n/a        n/a                 20,837 cells synthesized
+placement          166 s
+clock tree         118 s
+global route       242 s   +48.3 ps   +10.0 ps            no overflow
+detailed route     793 s                                  0 violations
+ECO stage          1204 s  +51.1 ps   -4.4 ps, then +3.3  9 cells new or changed,
+                                                          36 hold endpoints
+finish and GDS     91 s
+=================  ======  =========  ==================  ========================
+
+Sign-off passed 28 checks and failed one::
+
+    FAIL  gatesim      23 of 24 items passed, 650 s
+            fail final/test=scan_hold,seed=11,period_ns=0.8: fails from seed3: BENCH FAIL shift drove too few table writes or lookups to test the hold (test scan_hold, core cycle 3765, time 5785800), after: shift (scan_en 1, test_mode 0), 300 cycles: 31 write bubbles, 6 command writes taken, 73 descriptors taken
+
+The ``scan_hold`` run requires each phase of random pins to take descriptors
+in at least a quarter of its cycles, so that the hold of the macros is
+tested under lookups. On a netlist with scan chains the ready flops shift
+chain data while ``scan_en`` is 1, and ``in_ready`` is low far more often
+than in the RTL. The first shift phase took 191 to 198 descriptors on the
+synthesized netlists of K1 and K2 and 73 to 102 on their final netlists, so
+the quarter (75) was always close there, and K2's final netlist from random
+start seed3 fell under it. The run stopped at that check, before its table
+and lookup checks. The design was not at fault, and the bench was changed
+at ``c548e81``: a phase now runs on, up to twice its length, until its
+bubbles and descriptors reach the same minimums. The RTL runs print the
+same lines as before. Sign-off was then run again on the three databases
+(runs L1 to L3 below).
+
+Against release 2.0 (H1):
+
+=====================================  =================  =================
+Figure                                 2.0 (H1)           2.1 (K2)
+=====================================  =================  =================
+setup, func, SS                        +62.2 ps           +51.1 ps
+hold, FF                               +4.4 ps            +3.3 ps
+standard cells, routed                 26,928             27,398
+power, TT, workload (SRAMs estimated)  114.3 mW           115.0 mW
+IR drop VDD / VSS                      1.00% / 0.92%      1.07% / 0.92%
+core_clk insertion, SS                 258.0 to 316.4 ps  249.6 to 298.6 ps
+core_clk skew, SS / FF                 58.4 / 39.1 ps     48.9 / 28.7 ps
+hold buffers                           5.04%              4.87%
+SLVT cells                             3.21%              3.20%
+mutants, all / control                 90% / 85%          90% / 85%
+=====================================  =================  =================
+
+The frozen check holds the grade's ports, pins, pin order and outline to
+K1's database with no change. The clock report (``runs/clock_report_2_1.txt``)
+and every project check pass: 12 chains and 6,868 flops shifted, no control
+output unknown after reset, utilization 55.28%. The worst paths are in
+``runs/worst_paths_2_1.txt``.
+
 Release 3.1, run K3
 -------------------
 

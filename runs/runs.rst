@@ -94,6 +94,8 @@ F16-R  ad7dbba       3        sign-off, release   +74.0     0         +4.8      
 B9     38062cd       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      17.6 minutes, all pass            release_3_0.rst
 K1     d39905d (27)  2        sign-off, 1.2       +203.8    0         +5.1         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
                                                                                                       written, 92.2 mW
+K2     d39905d (29)  2        sign-off, 2.1       +51.1     0         +3.3         0         0        28 pass, gatesim fails on         release_1_2.rst
+                                                                                                      scan_hold's stimulus quota
 K3     d39905d (28)  3        sign-off, 3.1       +113.2    0         +3.7         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
                                                                                                       written, ECO 48 minutes
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
@@ -228,3 +230,8 @@ Slack is sign-off's.
 folder with the RTL and flow of ``d39905d`` (release 3.1), then ``signoff
 run signoff/eif_lanes3.toml --record``, the clock report, the project's
 checks and ``make mutant_26``. Slack is sign-off's; the worst hold is at SS.
+
+(29) K2 is ``make grade_1250mhz NUM_THREADS=8`` from synthesis in an empty
+build folder with the RTL and flow of ``d39905d`` (release 2.1), then
+``signoff run signoff/eif_1250mhz.toml --record`` at 0.8 ns, the clock
+report and the project's checks. Slack is sign-off's at 0.8 ns.
