@@ -81,25 +81,25 @@ constraints in both modes at SS and FF. Run K1 draws 92.2 mW at TT on the
 workload (an estimate, since the SRAM views are typical only), and the
 block's own static drop is 0.87% on VDD (6.1 mV) and 0.77% on VSS.
 
-Release 2.0, the 1.25 GHz grade
+Release 2.1, the 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is the block for the chip's 1.25 GHz grade: release 1.1's
-function with ``core_clk`` at 0.8 ns, implemented again from synthesis.
+Release 2.1 is the block for the chip's 1.25 GHz grade: release 1.2's
+function with ``core_clk`` at 0.8 ns, implemented from synthesis.
 ``make views_1250mhz`` writes its views into ``build/views_1250mhz/`` from
 ``build/eif_1250mhz/6_final.odb``, with the same files and checks as above.
 
 What stays the same: the outline (die 239.274 x 150.930 um), every pin's
 edge, order, layer, place and width (``views/pin_order.csv``), the supply
 pins on M8 and M9, the routing layers, the clock pin at the southwest corner
-and the reset lengths. The LEF is 1.0's but for its comment line. Sign-off
-holds the grade's ports, pins, pin order and outline to release 1.0's
-routed database, so the grade takes 1.0's place in the pipe without a change
-of the pipe's floorplan or pin assignment. The core clock's insertion delay
-is close to 1.0's, so the clock spine need not change: in run H1 it is 258.0
-to 316.4 ps at SS and 179.0 to 218.1 ps at FF, with 58.4 and 39.1 ps of
-skew (``runs/clock_report_2_0.txt``), against 268.4 to 323.7 ps and
-185.9 to 224.7 ps in release 1.1.
+and the reset lengths. The LEF is 1.2's but for its comment line. Sign-off
+holds the grade's ports, pins, pin order and
+outline to release 1.2's routed database, so the grade takes 1.2's place in
+the pipe without a change of the pipe's floorplan or pin assignment. The
+core clock's insertion delay is close to 1.2's, so the clock spine need not
+change: in run K2 it is 249.6 to 298.6 ps at SS and 175.0 to 203.7 ps at FF,
+with 48.9 and 28.7 ps of skew (``runs/clock_report_2_1.txt``), against
+256.4 to 314.3 ps and 175.4 to 216.5 ps in release 1.2.
 
 What the pipe must take again: the netlist, the GDS, both SPEF files, both
 Liberty models and the four SDC files. The models and the SDC are timed at
@@ -110,24 +110,24 @@ a crossing bound of 0.8 ns. The AHB-Lite, interrupt and scan shift budgets
 are unchanged. The pipe's own budgets for the next-hop stage and the rewrite
 block must keep the same shares of its period.
 
-Power rises with the clock. Run H1 draws 114.3 mW at TT on the workload (an
-estimate, since the SRAM views are typical only), against 92.4 mW for
-release 1.1, with the specification's SRAM powers at full read rate of
+Power rises with the clock. Run K2 draws 115.0 mW at TT on the workload (an
+estimate, since the SRAM views are typical only), against 92.2 mW for
+release 1.2, with the specification's SRAM powers at full read rate of
 1.5 mW per 256x64 macro and 3.0 mW per 256x128 or 64x256 macro. The
-block's own static drop is given in ``runs/grade_1250mhz.rst`` and the
-README, and the chip's grid must leave room for it within the 3% per rail.
+block's own static drop is 1.07% on VDD (7.5 mV) and 0.92% on VSS, and the
+chip's grid must leave room for it within the 3% per rail.
 
-Release 3.0, the three-lane derivative
+Release 3.1, the three-lane derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 is release 1.1's function with three lanes and 24 SRAMs, in an
+Release 3.1 is release 1.2's function with three lanes and 24 SRAMs, in an
 outline, floorplan, pin order and clock tree of its own. ``make
 views_lanes3`` writes its views into ``build/views_lanes3/`` from
 ``build/eif_lanes3/6_final.odb``, with the same files and checks as above,
 and its committed pin order is ``views/pin_order_lanes3.csv``.
 
 The die is 290.358 x 183.060 um (53,153 um2) against 239.274 x 150.930 um
-for releases 1.0 to 2.0, so the pipe's floorplan must make room for it. The
+for the two-lane releases, so the pipe's floorplan must make room for it. The
 edges keep their roles and the pins keep their layers (M4 on the west and
 east edges, M5 on the north and south edges). Each lane's link lies on its
 own third of the west and east edges, lane 0 to the south:
@@ -154,29 +154,29 @@ east      lane 2: the same for bit 2 and ``out_desc[512]``          122.4 to 179
 On the north edge the 89 AHB pins, ``fabric_clk``, ``fabric_rst_n`` and
 ``irq`` lie between x 108.5 and 128.5 um, over the gap in the lane 2 macro
 row. On the south edge the 26 scan and test pins lie between x 109.8 and
-286.8 um. The register map is release 1.1's, and a read command for copy 3
+286.8 um. The register map is release 1.2's, and a read command for copy 3
 gets the ERROR response. The reset lengths, the port budgets, the AHB-Lite
-behaviour and the scan ports are those of release 1.0.
+behaviour and the scan ports are those of release 1.2.
 
 ``core_clk`` still enters at the southwest corner, and its pin drives the
 first buffer of the tree's main line (a ``BUFx16f``, 2.3 to 2.8 fF from SS to
-FF, and its wire). In run T12 the insertion delay is 281.7 to 344.1 ps at SS
-and 192.4 to 242.1 ps at FF, with 62.4 and 49.7 ps of skew
-(``runs/clock_report_3_0.txt``), so the pipe's clock spine must allow for up
-to 345 ps at SS, against 323 ps for release 1.0. The mean arrival at the
-registers, from which the port budgets count, is 298.9 ps at SS and 203.0 ps
-at FF, and the core port registers lie within 18.7 ps of it. ``fabric_clk``
-arrives at 161.0 to 207.0 ps at SS, its port registers within 25.1 ps of
-its mean of 167.4 ps.
+FF, and its wire). In run K3 the insertion delay is 273.9 to 342.5 ps at SS
+and 191.1 to 243.2 ps at FF, with 68.6 and 52.1 ps of skew
+(``runs/clock_report_3_1.txt``), so the pipe's clock spine must allow for up
+to 343 ps at SS, against 314 ps for release 1.2. The mean arrival at the
+core port registers, from which the port budgets count, is 295.3 ps at SS
+and 200.7 ps at FF, and those registers lie within 20.6 ps of it.
+``fabric_clk`` arrives at 163.8 to 195.7 ps at SS, its port registers
+within 16.0 ps of their mean of 168.7 ps.
 
-Run T12 draws 141.1 mW at TT on the workload, 104.5 mW of it in the SRAMs (an
-estimate, since the SRAM views are typical only, with the specification's
-powers at full read rate of 1.2 mW per 256x64 macro and 2.4 mW per 256x128
-or 64x256 macro), against 92.4 mW for release 1.1. Its own static drop is
-0.79% on VDD (5.5 mV) and 0.62% on VSS, so the chip's grid keeps about 2.2%
-of the 3% per rail for itself, as for release 1.0.
+Run K3 draws 140.7 mW at TT on the workload (an estimate, since the SRAM
+views are typical only, with the specification's powers at full read rate
+of 1.2 mW per 256x64 macro and 2.4 mW per 256x128 or 64x256 macro), against
+92.2 mW for release 1.2. Its own static drop is 0.82% on VDD (5.8 mV) and
+0.70% on VSS, so the chip's grid keeps about 2.2% of the 3% per rail for
+itself, as for release 1.2.
 
-What differs from release 1.0 for the pipe: the outline and pin order above,
+What differs from release 1.2 for the pipe: the outline and pin order above,
 the third lane's ports, a read-back copy 2, the clock arrival, the power and
 every view. The scan chains hold 831 core flops each in chains 0 to 9, 827
 in chain 10 and 584 fabric flops in chain 11, and every link still inverts,

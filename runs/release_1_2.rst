@@ -237,3 +237,50 @@ mutant draw are those of 3.0 (26, 27, 28 and 107). The clock report
 (``runs/clock_report_3_1.txt``) and every project check pass: 12 chains and
 9,721 flops shifted, no control output unknown after reset, utilization
 55.60%. The worst paths are in ``runs/worst_paths_3_1.txt``.
+
+Sign-off again, runs L1 to L3
+-----------------------------
+
+Runs L1 to L3 are ``signoff run`` on K1's, K2's and K3's databases with the
+bench of ``c548e81`` (the grade with ``CLOCK_PERIOD_PS=800``), three at a
+time at 5 threads each, the record compared against the rows that the K runs
+wrote. The grade's and the derivative's first try read their source copies
+under ``build/``, which still held the bench of ``d39905d``, and the grade
+failed the same way as K2. The derivative's was stopped, both copies were
+made again (``make grade_sources lanes3_sources``), and both were run again.
+
+======  =======  ======================================================================
+Run     Release  Verdict
+======  =======  ======================================================================
+L1      1.2      ``SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna, rebuilt,
+                 levels, faults``
+L2      2.1      ``SIGNOFF PASS eif_1250mhz: 30 passed; not applicable: antenna, rebuilt,
+                 levels, faults``
+L3      3.1      ``SIGNOFF PASS eif_lanes3: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults``
+======  =======  ======================================================================
+
+In L2 the first shift phase of ``scan_hold`` on K2's final netlist from
+random start seed3 ran 309 cycles to take its 75 descriptors::
+
+    shift (scan_en 1, test_mode 0), 309 cycles: 32 write bubbles, 6 command writes taken, 75 descriptors taken
+
+Every other figure equals the K runs'. Afterwards ``make views_1250mhz`` and
+``make views_lanes3`` in the same build folder found every stage up to date
+by content at ``8149701``, so the committed RTL and flow are those that
+built the three databases.
+
+CI (run B10), ``.ci/run`` with an empty HOME in a fresh clone of
+``8149701``, passed in 734 s with L2 and L3 running beside it.
+
+Views
+-----
+
+``make views``, ``make views_1250mhz`` and ``make views_lanes3`` wrote the
+views of K1, K2 and K3 and read each back. Every one passed:
+
+* The pin orders equal ``views/pin_order.csv`` (831 ports) and
+  ``views/pin_order_lanes3.csv`` (1,188 ports).
+* The shipped SDC gives the project constraints' worst setup and hold within
+  0.001 ps in both modes at SS and FF.
+* 2.1's LEF equals 1.2's but for its comment line.

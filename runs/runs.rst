@@ -98,6 +98,10 @@ K2     d39905d (29)  2        sign-off, 2.1       +51.1     0         +3.3      
                                                                                                       scan_hold's stimulus quota
 K3     d39905d (28)  3        sign-off, 3.1       +113.2    0         +3.7         0         0        SIGNOFF PASS, 28 pass, record     release_1_2.rst
                                                                                                       written, ECO 48 minutes
+L1     c548e81 (30)  2        sign-off, 1.2       +203.8    0         +5.1         0         0        SIGNOFF PASS, 29 pass             release_1_2.rst
+L2     8149701 (30)  2        sign-off, 2.1       +51.1     0         +3.3         0         0        SIGNOFF PASS, 30 pass             release_1_2.rst
+L3     8149701 (30)  3        sign-off, 3.1       +113.2    0         +3.7         0         0        SIGNOFF PASS, 29 pass             release_1_2.rst
+B10    8149701       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.2 minutes, all pass            release_1_2.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -235,3 +239,7 @@ checks and ``make mutant_26``. Slack is sign-off's; the worst hold is at SS.
 build folder with the RTL and flow of ``d39905d`` (release 2.1), then
 ``signoff run signoff/eif_1250mhz.toml --record`` at 0.8 ns, the clock
 report and the project's checks. Slack is sign-off's at 0.8 ns.
+
+(30) L1 to L3 are ``signoff run`` again on the databases of K1, K2 and K3
+with the bench of ``c548e81``, whose RTL and flow equal ``d39905d``'s, the
+record compared against the K runs' rows.

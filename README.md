@@ -12,10 +12,12 @@ macros, its core clock entering at the southwest corner, at 1.0 GHz
 Release 3.1 is the same block with three lanes and 24 SRAMs in an outline of
 its own, at 1.0 GHz.
 
-![Layout of release 1.2](runs/final_lanes2_k1.png)
+![Layout of release 3.1, the three-lane derivative](runs/final_lanes3_k3.png)
 
-The picture is the routed block of release 1.2, run K1 (blue: SRAM macros,
+The picture is the routed block of release 3.1, run K3 (blue: SRAM macros,
 green: cell density, orange: clock gates and clock buffers, red: pins).
+Release 1.2's is `runs/final_lanes2_k1.png` and release 2.1's
+`runs/final_1250mhz_k2.png`.
 
 ## Releases
 
@@ -34,56 +36,74 @@ two-lane product at 1.0 GHz has one release again. Releases 1.0, 1.1, 2.0 and
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | superseded; SIGNOFF PASS (`runs/eco_mtu_tags.rst`) |
 | 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs | superseded; SIGNOFF PASS (`runs/release_2_0.rst`) |
 | 3.0 | `e1a360f` | release 1.1's function with three lanes and 24 SRAMs in its own outline | superseded; SIGNOFF PASS, all four from a clean checkout in run F16 at `ad7dbba` (`runs/release_3_0.rst`) |
-| 1.2 | `d39905d` (run K1) | commands refused while the core is in reset; the MTU tag change in the RTL; implemented from synthesis in 1.0's outline, pins and SRAMs | SIGNOFF PASS, run K1 with `--record` (28 checks pass, the record's rows written), clock report and every project check pass |
-| 2.1 | - | release 1.2's function at 1.25 GHz (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) | open: run K2 in progress |
-| 3.1 | - | release 1.2's function with three lanes and 24 SRAMs (`derivatives/lanes3/`, `LANES=3`) | open: run K3 in progress |
+| 1.2 | `8149701` (layout of run K1) | commands refused while the core is in reset; the MTU tag change in the RTL; implemented from synthesis in 1.0's outline, pins and SRAMs | SIGNOFF PASS, run L1 (29 checks, record compared); clock report, every project check and the views pass |
+| 2.1 | `8149701` (layout of run K2) | release 1.2's function at 1.25 GHz (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) in 1.2's outline, pins and SRAMs | SIGNOFF PASS, run L2 (30 checks, record and frozen included); clock report, every project check and the views pass |
+| 3.1 | `8149701` (layout of run K3) | release 1.2's function with three lanes and 24 SRAMs (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, run L3 (29 checks, record compared); clock report, every project check, `make mutant_26` and the views pass |
 
 ## Status
 
-Release 1.2 is **signed off**. Run K1, `make gds NUM_THREADS=8` from
-synthesis in an empty build folder with the RTL and flow of `d39905d`, then
-`signoff run signoff/eif.toml --record`, gave SIGNOFF PASS with 28 checks
-passing and wrote 1.2's rows in `runs/signoff.csv`. The clock report and
-every project check pass on its database (`runs/release_1_2.rst`, worst
-paths in `runs/worst_paths_1_2.txt`). Its ECO stage now judges and repairs
-hold on the extraction of the routed block, as the grade's does.
+All three current releases are **signed off**, each from one build folder
+under `/var/cache` rather than from a clean checkout:
 
-Releases 2.1 and 3.1 are **open**: their runs (K2, K3) were still building
-when this was written.
+- Runs K1, K2 and K3 built 1.2, 2.1 and 3.1 from synthesis in an empty
+  build folder with the RTL and flow of `d39905d` (`make gds`, `make
+  grade_1250mhz`, `make lanes3`, 8 threads, two side by side), and signed
+  them off with `--record`, which wrote their rows in `runs/signoff.csv`.
+  K1 and K3 gave SIGNOFF PASS with 28 checks. K2 failed gatesim on one
+  random start of the `scan_hold` run's final netlist, whose first shift
+  phase took 73 descriptors against its quota of 75 and stopped there
+  (`runs/release_1_2.rst`). The bench's phases now run on, up to twice their
+  length, until they have their stimulus (`c548e81`).
+- Runs L1, L2 and L3 signed off the same three databases again with the
+  bench of `c548e81`, the record compared against K's rows: SIGNOFF PASS
+  with 29, 30 and 29 checks. Later commits change only documents and run
+  records.
+- The clock report and every project check pass on all three databases,
+  `make mutant_26` passes on the derivative's sources, and the views of each
+  (`make views`, `make views_1250mhz`, `make views_lanes3`) were written from
+  its database and read back. The views runs found every stage up to date by
+  content at `8149701`, so the committed RTL and flow are those that built
+  the three databases.
+- CI, `.ci/run` with an empty HOME in a fresh clone of `8149701`, passed in
+  734 s (run B10).
 
-No `make -j2 signoff` from a clean checkout has been run since `759de10`.
+No `make -j2 signoff` from a clean checkout has been run since `759de10`,
+so the claim that `make` rebuilds these databases rests on the stages'
+content stamps and on K1 to K3 having started from an empty build folder.
 
 The outlines are fixed: core 234.954 x 146.610 um and die 239.274 x
 150.930 um for the two-lane releases, core 286.038 x 178.740 um and die
 290.358 x 183.060 um for the derivative.
 
-| Target (specification) | Limit | Release 1.2, run K1 |
-|---|---|---|
-| Throughput per lane | 100% less one cycle per table write | 100% |
-| Latency | at most 13 cycles | 11 cycles |
-| Setup, both modes, SS, TT and FF, extracted | met | met, worst +203.8 ps (port entry to lane 1's `m1_failed`) |
-| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF |
-| Core clock insertion delay | at most 350 ps, SS and FF | 256.4 to 314.3 ps at SS, 175.4 to 216.5 ps at FF |
-| Core clock skew, SRAM pins counted | at most 80 ps | 57.9 ps at SS, 41.1 ps at FF |
-| Clock slew at registers, TT | at most 60 ps | core_clk 38.0 ps, fabric_clk 33.5 ps |
-| Port registers from the mean arrival | at most 50 ps | 15.9 ps (core_clk), 15.1 ps (fabric_clk) |
-| Slew, capacitance, fanout | Liberty limits | no violation |
-| Hold buffers | under 10% of standard-cell area | 5.08% |
-| SLVT cells | at most 32% | 3.24% |
-| Power, TT, workload | reported | 92.2 mW (estimate, typical-only SRAM views) |
-| Static IR drop | at most 3% per rail | 0.87% VDD (6.1 mV), 0.77% VSS |
-| Routing | no violation, no open or short | 0 router violations, routing check passes |
-| LVS | clean | passes |
-| DRC | no class beyond a stock block's | passes |
-| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass |
-| Four-state reset, RTL and final netlist | no control output X | pass |
-| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization |
-| Cells | at most 42,000 | 20,837 synthesized, 27,262 placed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% |
-| Coverage | 90% of lines and branches | 100% of lines and branches |
+| Target (specification) | Limit | Release 1.2, K1 | Release 2.1, K2 (0.8 ns) | Release 3.1, K3 |
+|---|---|---|---|---|
+| Throughput per lane | 100% less one cycle per table write | 100% | 100% | 100% |
+| Latency | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Setup, both modes, SS, TT and FF, extracted | met | met, worst +203.8 ps (port entry to lane 1's `m1_failed`) | met, worst +51.1 ps (port entry to lane 1's `m1_failed`) | met, worst +113.2 ps (lane 0's port read-back to the read register) |
+| Hold and removal, both modes, extracted | met | met, worst +5.1 ps at FF | met, worst +3.3 ps at FF | met, worst +3.7 ps at SS (`scan_in[0]`), +4.8 ps at FF |
+| Core clock insertion delay | at most 350 ps, SS and FF | 256.4 to 314.3 ps at SS, 175.4 to 216.5 ps at FF | 249.6 to 298.6 ps at SS, 175.0 to 203.7 ps at FF | 273.9 to 342.5 ps at SS, 191.1 to 243.2 ps at FF |
+| Core clock skew, SRAM pins counted | at most 80 ps | 57.9 ps at SS, 41.1 ps at FF | 48.9 ps at SS, 28.7 ps at FF | 68.6 ps at SS, 52.1 ps at FF |
+| Clock slew at registers, TT | at most 60 ps | core_clk 38.0 ps, fabric_clk 33.5 ps | core_clk 37.7 ps, fabric_clk 29.2 ps | core_clk 32.3 ps, fabric_clk 34.3 ps |
+| Port registers from the mean arrival | at most 50 ps | 15.9 ps (core_clk), 15.1 ps (fabric_clk) | 17.1 ps (sign-off's bar at 0.8 ns: 40 ps), 16.7 ps | 20.6 ps (core_clk), 16.0 ps (fabric_clk) |
+| Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation |
+| Hold buffers | under 10% of standard-cell area | 5.08% | 4.87% | 6.62% |
+| SLVT cells | at most 32% | 3.24% | 3.20% | 3.72% |
+| Power, TT, workload | reported | 92.2 mW (estimate, typical-only SRAM views) | 115.0 mW (estimate) | 140.7 mW (estimate) |
+| Static IR drop | at most 3% per rail | 0.87% VDD (6.1 mV), 0.77% VSS | 1.07% VDD (7.5 mV), 0.92% VSS | 0.82% VDD (5.8 mV), 0.70% VSS |
+| Routing | no violation, no open or short | 0 router violations, routing check passes | the same | the same |
+| LVS | clean | passes | passes | passes |
+| DRC | no class beyond a stock block's | passes | passes | passes |
+| Scan shift, every chain | passes | 12 chains, 6,868 flops, pass | 12 chains, 6,868 flops, pass | 12 chains, 9,721 flops, pass |
+| Four-state reset, RTL and final netlist | no control output X | pass | pass | pass |
+| Outline | fixed at RTL freeze | die 36,114 um2, 55.3% utilization | 1.2's, 55.3% | die 53,153 um2 (its own), 55.6% |
+| Cells | at most 42,000 | 20,837 synthesized, 27,262 routed | 20,837 synthesized, 27,398 routed | 29,671 synthesized, 40,871 routed (ceiling 60,000) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 85% | 90%, 95% |
+| Coverage | 90% of lines and branches | 100% of lines and branches | 100% | 100% |
 
 Clock figures are the clock report's (`scripts/clock_report.tcl`,
-extracted, committed as `runs/clock_report_1_2.txt`). Runs are listed in
+extracted, committed as `runs/clock_report_1_2.txt`, `runs/clock_report_2_1.txt`
+and `runs/clock_report_3_1.txt`); worst paths by mode and corner are in
+`runs/worst_paths_1_2.txt`, `_2_1` and `_3_1`. Runs are listed in
 [runs/runs.rst](runs/runs.rst); the figures of the superseded releases are
 in their records.
 
@@ -105,9 +125,10 @@ Closed:
   with a sweep of command pairs across the release of `core_rst_n`, which
   fails on the slave of `759de10` and passes on the current one
   (`doc/testbench.rst`, `runs/release_1_2.rst`).
-- Release 1.2 (run K1): design, bench, coverage, mutants, gatesim, equiv,
-  rtl, structure, crossings and every layout check of sign-off pass, and so
-  do the clock report and the project's checks.
+- Releases 1.2, 2.1 and 3.1 (runs K1 to K3 and L1 to L3): design, bench,
+  coverage, mutants, gatesim, equiv, rtl, structure, crossings, every layout
+  check and the record of sign-off pass, and so do the clock report and the
+  project's checks.
 - Clock gating: the specification gives exact edge counts for every gated
   group, and `tests/gating/` checks them by counting gated clock edges on
   the RTL and on the derivative's copy (all three lanes, and a copy with
@@ -124,12 +145,14 @@ Closed:
 
 Open:
 
-- Releases 2.1 and 3.1 (runs K2 and K3) were still building.
-- No `make -j2 signoff` from a clean checkout, and no CI run, at the current
-  commit.
-- The derivative's ECO stage takes about 2 hours (7,129 s in F16), since
-  each of its four detailed routes runs the router's first passes over the
-  whole block however few nets changed.
+- No `make -j2 signoff` from a clean checkout since `759de10`.
+- Hold in 2.1 ends at +3.3 ps at FF and in 3.1 at +3.7 ps at SS, on an
+  input-port path, under the ECO stage's 5 ps margin. The grade's stage
+  repairs hold in one round, and the derivative's last round found no flop or
+  SRAM input under the margin; the difference from sign-off was not traced.
+- The derivative's ECO stage took 48 minutes in K3 (three detailed routes)
+  and 2 hours in F16 (four), since each detailed route runs the router's
+  first passes over the whole block however few nets changed.
 - The formal check of survivor 26 leaves out the first edge after power-up
   and assumes both copies of the lane start in the same state; it runs in
   `make lanes3_signoff`, not in CI.
