@@ -136,9 +136,9 @@ low for 16 cycles at random times to free a stuck write. In capture the gates
 work as in ``func`` and writes run to their write edge, so core reset pulses
 are rarer there. ``fabric_rst_n`` is pulsed in every phase for its minimum of
 4 cycles. The AHB side stays idle from each reset pulse until 8 cycles after
-it. At equal clock rates a command sent just after a core reset can be
-dropped and sent again while the core still runs the first write, which the
-write data assertion in the RTL rejects.
+it. At equal clock rates a command sent just after a fabric reset can reach
+the core while it still runs the write whose request the reset dropped,
+which the write data assertion in the RTL rejects.
 
 Each phase must show the write bubbles on ``in_ready`` given in the table and
 accept as many descriptors as a quarter of its cycles, or the run fails,

@@ -166,11 +166,18 @@ Open:
   constraints' comment names only releases 1.0 and 1.1 for the 1,000 ps
   period. Both are stage inputs, so editing them reruns every layout, and
   they were left as they are.
-- The scan_hold run keeps the AHB side idle for 8 cycles after each core
-  reset pulse, because at equal clock rates a command sent just after the
-  reset could reach the core while it still ran the first write. Whether the
-  refusal of commands during the core's reset state makes that wait
-  unnecessary was not tried.
+- The scan_hold run keeps the AHB side idle for 8 cycles after each reset
+  pulse. Scratch copies of the bench, not committed, ran it on the RTL at
+  `7dcd80c` with 10 seeds each. With the wait after core resets only, the
+  write data assertion in `eif_access` fired once (seed 7). With the wait
+  after fabric resets only, all 10 passed. So the refusal covers the core
+  reset, but at the equal clock rates of test mode a fabric reset of 4
+  cycles lets the next command reach the core within its last write's
+  11-cycle schedule. At the functional clocks the next request comes 17.5 ns
+  after the last, against at most 14 ns for the old write (11.2 ns at
+  1.25 GHz). Whether a bench run reaches that case in `func` was not
+  checked. The bench's comment still names the core reset as the reason for
+  the wait.
 - Some flow scripts repeat code: the routing-layer setup of
   `flow/7_cts.tcl` in `flow/eco_clock.tcl`, the wire handling of
   `flow/11_eco.tcl` in `flow/eco_wires.tcl`, and the pin query of
