@@ -284,3 +284,23 @@ views of K1, K2 and K3 and read each back. Every one passed:
 * The shipped SDC gives the project constraints' worst setup and hold within
   0.001 ps in both modes at SS and FF.
 * 2.1's LEF equals 1.2's but for its comment line.
+
+Clean checkout, run F17
+-----------------------
+
+Run F17 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``7dcd80c`` with an empty build folder. It built all three releases from
+synthesis and signed them off in 6,664 s (1 hour 51 minutes), the
+derivative's ECO stage and sign-off being the longest part::
+
+    SIGNOFF PASS eif: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_lanes3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_1250mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check had nothing to judge there, because the clone lies outside
+the folder beside which the locked limits are kept. L1 to L3 in the main
+checkout passed it. The record was compared against K's rows and passed in
+all three. The clock report, every project check and ``make mutant_26``
+passed. ``1_synth.v``, ``9_route.odb`` and ``6_final.odb`` of each release
+equal K1's, K2's and K3's byte for byte. The GDS files differ, and their
+content was not compared.

@@ -102,6 +102,8 @@ L1     c548e81 (30)  2        sign-off, 1.2       +203.8    0         +5.1      
 L2     8149701 (30)  2        sign-off, 2.1       +51.1     0         +3.3         0         0        SIGNOFF PASS, 30 pass             release_1_2.rst
 L3     8149701 (30)  3        sign-off, 3.1       +113.2    0         +3.7         0         0        SIGNOFF PASS, 29 pass             release_1_2.rst
 B10    8149701       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.2 minutes, all pass            release_1_2.rst
+F17    7dcd80c (31)  2 and 3  sign-off, three     +203.8    0         +3.3         0         0        three SIGNOFF PASS, equal to K1   release_1_2.rst
+                                                                                                      to K3, 1 h 51 min
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -243,3 +245,7 @@ report and the project's checks. Slack is sign-off's at 0.8 ns.
 (30) L1 to L3 are ``signoff run`` again on the databases of K1, K2 and K3
 with the bench of ``c548e81``, whose RTL and flow equal ``d39905d``'s, the
 record compared against the K runs' rows.
+
+(31) F17 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``7dcd80c`` with an empty build folder, all three releases built from
+synthesis. Slack is 1.2's setup and 2.1's hold.

@@ -36,14 +36,14 @@ two-lane product at 1.0 GHz has one release again. Releases 1.0, 1.1, 2.0 and
 | 1.1 | `b824c94` | `out_mtu_exceeded` counts the VLAN tags that the rewrite block pushes, as an ECO on 1.0's routed database (`eco/mtu_tags/`) | superseded; SIGNOFF PASS (`runs/eco_mtu_tags.rst`) |
 | 2.0 | `a7a1001` | release 1.1's function at 1.25 GHz (`core_clk` 0.8 ns) in 1.0's outline, pins and SRAMs | superseded; SIGNOFF PASS (`runs/release_2_0.rst`) |
 | 3.0 | `e1a360f` | release 1.1's function with three lanes and 24 SRAMs in its own outline | superseded; SIGNOFF PASS, all four from a clean checkout in run F16 at `ad7dbba` (`runs/release_3_0.rst`) |
-| 1.2 | `8149701` (layout of run K1) | commands refused while the core is in reset; the MTU tag change in the RTL; implemented from synthesis in 1.0's outline, pins and SRAMs | SIGNOFF PASS, run L1 (29 checks, record compared); clock report, every project check and the views pass |
-| 2.1 | `8149701` (layout of run K2) | release 1.2's function at 1.25 GHz (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) in 1.2's outline, pins and SRAMs | SIGNOFF PASS, run L2 (30 checks, record and frozen included); clock report, every project check and the views pass |
-| 3.1 | `8149701` (layout of run K3) | release 1.2's function with three lanes and 24 SRAMs (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, run L3 (29 checks, record compared); clock report, every project check, `make mutant_26` and the views pass |
+| 1.2 | `7dcd80c` (run F17, layout equal to K1's) | commands refused while the core is in reset; the MTU tag change in the RTL; implemented from synthesis in 1.0's outline, pins and SRAMs | SIGNOFF PASS, runs L1 (29 checks) and F17 from a clean checkout; clock report, every project check and the views pass |
+| 2.1 | `7dcd80c` (run F17, layout equal to K2's) | release 1.2's function at 1.25 GHz (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) in 1.2's outline, pins and SRAMs | SIGNOFF PASS, runs L2 (30 checks, frozen included) and F17; clock report, every project check and the views pass |
+| 3.1 | `7dcd80c` (run F17, layout equal to K3's) | release 1.2's function with three lanes and 24 SRAMs (`derivatives/lanes3/`, `LANES=3`) | SIGNOFF PASS, runs L3 (29 checks) and F17; clock report, every project check, `make mutant_26` and the views pass |
 
 ## Status
 
-All three current releases are **signed off**, each from one build folder
-under `/var/cache` rather than from a clean checkout:
+All three current releases are **signed off**, and one `make -j2 signoff`
+from a clean checkout rebuilds and signs off all three (run F17):
 
 - Runs K1, K2 and K3 built 1.2, 2.1 and 3.1 from synthesis in an empty
   build folder with the RTL and flow of `d39905d` (`make gds`, `make
@@ -66,10 +66,15 @@ under `/var/cache` rather than from a clean checkout:
   the three databases.
 - CI, `.ci/run` with an empty HOME in a fresh clone of `8149701`, passed in
   734 s (run B10).
-
-No `make -j2 signoff` from a clean checkout has been run since `759de10`,
-so the claim that `make` rebuilds these databases rests on the stages'
-content stamps and on K1 to K3 having started from an empty build folder.
+- Run F17, `make -j2 signoff NUM_THREADS=8` in a fresh clone of `7dcd80c`
+  with an empty build folder, built all three releases from synthesis in
+  1 hour 51 minutes and gave SIGNOFF PASS for 1.2 (28 checks), 3.1 (28) and
+  2.1 (29), record included. The lock check had nothing to judge in a clone
+  outside the project's folder, and passed in L1 to L3. The clock report,
+  every project check and `make mutant_26` passed, and the synthesized
+  netlists and the routed databases equal K1's, K2's and K3's byte for byte,
+  so the figures below hold for `7dcd80c` and later commits, which change
+  only documents and run records.
 
 The outlines are fixed: core 234.954 x 146.610 um and die 239.274 x
 150.930 um for the two-lane releases, core 286.038 x 178.740 um and die
@@ -145,7 +150,6 @@ Closed:
 
 Open:
 
-- No `make -j2 signoff` from a clean checkout since `759de10`.
 - Hold in 2.1 ends at +3.3 ps at FF and in 3.1 at +3.7 ps at SS, on an
   input-port path, under the ECO stage's 5 ps margin. The grade's stage
   repairs hold in one round, and the derivative's last round found no flop or
