@@ -73,14 +73,17 @@ proc remove_dangling {net} {
 }
 
 # Flops by domain
-# Synchronizer stages (the eif_sync instances, u_sync_*) stay out of the
-# chains, so no chain can end on a first stage.
+# The first stage of each two-flop synchronizer (u_sync_*.meta) stays out of
+# the chains, so no chain can end on a first stage. Synthesis names each
+# second stage after its output net, so it is stitched like any other flop.
+# The core reset synchronizer's flops reset asynchronously and are not scan
+# flops, so they are not found here.
 set core_flops {}
 set fabric_flops {}
 set skipped 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[regexp {(^|\.)u_sync_[A-Za-z0-9_]+\.(meta|q)} [$inst getName]]} {
+  if {[regexp {(^|\.)u_sync_[A-Za-z0-9_]+\.meta} [$inst getName]]} {
     incr skipped
     continue
   }

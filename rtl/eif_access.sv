@@ -1,7 +1,8 @@
 // Core side of the table write and read-back channels
 //
 // Each channel watches its synchronized request for a rise, copies the held
-// fabric command at that edge (C) and raises its acknowledge only if the
+// fabric command at the first edge (C) that finds the request risen and the
+// channel's previous access ended, and raises its acknowledge only if the
 // request stayed high until the access was done. A write lowers every ready
 // flop for the cycle that ends at T = C+1 and then pulses write_go for its
 // table so that the macros of every copy sample it at T+k. A read-back asks
@@ -43,6 +44,7 @@ module eif_access
 );
 
   logic       write_seen;
+  logic       write_busy;
   logic       write_start;
   logic       write_kept;
   logic [1:0] write_table;
@@ -52,21 +54,26 @@ module eif_access
   logic       write_copy_clk;
 
   logic       read_seen;
+  logic       read_busy;
+  logic       read_running;
   logic       read_start;
   logic       read_kept;
   logic       read_load;
   logic       read_copy_clk;
   logic       read_data_clk;
 
-  // Write request rise
-  assign write_start = write_request & ~write_seen;
+  // Write request rise. A rise that comes while the previous write's schedule
+  // still runs, as after a fabric reset in the middle of a write, is kept
+  // (write_seen stays low) and starts its write once that schedule has ended.
+  assign write_busy = |write_delay | write_done | write_finish;
+  assign write_start = write_request & ~write_seen & ~write_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_seen <= 1'b1;
       write_kept <= 1'b0;
     end else begin
-      write_seen <= write_request;
+      write_seen <= write_request & (write_seen | write_start);
       write_kept <= write_start | (write_kept & write_request);
     end
   end
@@ -129,16 +136,21 @@ module eif_access
     end
   end
 
-  // Read request rise
-  assign read_start = read_request & ~read_seen;
+  // Read request rise, kept in the same way while the previous read-back
+  // still asks for its slot or, once a lane has taken it, until that lane's
+  // data has loaded the read register
+  assign read_busy = |readback_request | read_running;
+  assign read_start = read_request & ~read_seen & ~read_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_seen <= 1'b1;
       read_kept <= 1'b0;
+      read_running <= 1'b0;
     end else begin
-      read_seen <= read_request;
+      read_seen <= read_request & (read_seen | read_start);
       read_kept <= read_start | (read_kept & read_request);
+      read_running <= |(readback_request & readback_taken) | (read_running & ~read_load);
     end
   end
 
