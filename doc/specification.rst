@@ -297,9 +297,10 @@ Software fills the write data words and then writes the write command. The
 write request crosses to the core clock by a four-phase level handshake
 through two-flop synchronizers. The command and data registers take no reset
 and are held while the write is busy. At the first core edge C at which the
-core sees the request high, having seen it low, it copies the command and the
-data into its own registers and drops ``in_ready`` on every lane for the cycle
-that ends at edge T = C+1. Nothing is accepted at T.
+core sees the request high, having seen it low, and the previous write has
+ended, it copies the command and the data into its own registers and drops
+``in_ready`` on every lane for the cycle that ends at edge T = C+1. Nothing is
+accepted at T.
 
 The macros of the written table, in every copy, sample the write at edge T+k,
 with k = 1, 3, 5 and 8 for the VRF, VLAN, LAG and port tables. Their
@@ -323,16 +324,17 @@ Read-back sequence
 ~~~~~~~~~~~~~~~~~~
 
 A read-back names a table, an index and a copy. The core copies the command at
-the first edge at which it sees the read request rise and then waits for a
-free slot at that table's address stage in the selected lane: a cycle in which
-no descriptor of that lane reads that table at that edge and no write samples
-that table. An idle cycle, a descriptor whose chain skips the level, and a
-write bubble for another table all give a slot. The slot drives the selected
-bank with the read-back index and carries a read-back marker through the
-stage registers. The marker forces the capture, and the raw entry is copied
-into the core's read register, which is held until the request falls. The
-core then raises the read acknowledge, and the fabric side copies the read
-register into the read data words.
+the first edge at which it sees the read request rise, once the previous
+read-back has ended (its data loaded or its slot request dropped). It then
+waits for a free slot at that table's address stage in the selected lane: a
+cycle in which no descriptor of that lane reads that table at that edge and no
+write samples that table. An idle cycle, a descriptor whose chain skips the
+level, and a write bubble for another table all give a slot. The slot drives
+the selected bank with the read-back index and carries a read-back marker
+through the stage registers. The marker forces the capture, and the raw entry
+is copied into the core's read register, which is held until the request
+falls. The core then raises the read acknowledge, and the fabric side copies
+the read register into the read data words.
 
 Under unbroken traffic whose chains read the named table, and with no writes,
 a read-back waits, and the status register shows it busy. A read-back that
@@ -383,9 +385,10 @@ reset to "request seen high", a request still high when the core reset ends
 is never executed. The fabric's copy of the reset state falls up to 3 fabric
 cycles after the core's own reset ends, and the core can run a command in
 that time. The slave therefore refuses a WCOMMAND or RCOMMAND write with the
-ERROR response while its copy is high, so every command that it takes
-commits with the core out of reset and is aborted only by a core reset that
-starts after it. A write whose bubble has passed when the reset arrives is
+ERROR response while its copy is high. A command that it takes is aborted
+only by a core reset that its copy did not yet show at the address phase,
+either one that starts later or one that began in the few cycles that the
+copy takes to rise. A write whose bubble has passed when the reset arrives is
 either done in every copy or in none, since all core flops reset at one edge.
 
 Fabric reset
@@ -401,7 +404,8 @@ reacts to a request that falls before its access is done:
 * a write whose request the core has seen, and a read-back that has taken its
   slot, complete in the tables and the read register, but raise no
   acknowledge;
-* the core takes a new command only once it has seen the request low.
+* the core takes a new command only once it has seen the request low, and
+  starts it only once the access that was running in that channel has ended.
 
 After a fabric reset each fabric channel ignores its acknowledge until it has
 seen it low, so an access completes once, with its own words, and nothing is
@@ -474,8 +478,8 @@ level write address        ``lanes[L].u_lane.u_LEVEL.write_clk``     a write to 
 level capture              ``lanes[L].u_lane.u_LEVEL.capture_clk``   that level's macros were read by a lookup or a
                                                                      read-back slot in the cycle before, or the core
                                                                      reset is asserted
-write copy                 ``u_access.write_copy_clk``               the core sees a write request rise (edge T)
-read copy                  ``u_access.read_copy_clk``                the core sees a read request rise
+write copy                 ``u_access.write_copy_clk``               the core starts a write (edge C)
+read copy                  ``u_access.read_copy_clk``                the core starts a read-back
 read register              ``u_access.read_data_clk``                a read-back's entry leaves its capture register
 write data word *i*        ``u_ahb_slave.wdata_words[i].word_clk``   an OKAY write to WDATA\ *i* completes
 write and read command     ``u_ahb_slave.write_command_clk``,        an OKAY write to WCOMMAND or RCOMMAND completes
