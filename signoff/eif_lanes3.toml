@@ -84,7 +84,7 @@ reason = "single-bit levels from the core: write and read acknowledges, error va
 [[crossing]]
 scheme = "qualified"
 from = ["command_write_data", "command_write_index", "command_write_table", "command_read_index", "command_read_table", "command_read_copy"]
-reason = "command and write data words, held while their request is high and copied by the core at the first edge at which it sees the request"
+reason = "command and write data words, held while their request is high and copied by the core at the first edge at which it sees the request and the previous access of that channel has ended"
 
 [[crossing]]
 scheme = "qualified"
