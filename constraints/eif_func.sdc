@@ -2,7 +2,7 @@
 
 # Core clock
 # The period is the speed grade's, from the flow's settings: 1000 ps for
-# releases 1.2 and 3.1, 800 ps for release 2.1, the 1.25 GHz grade.
+# the two- and three-lane releases at 1.0 GHz, 800 ps for the 1.25 GHz grade.
 set core_period $::env(CLOCK_PERIOD_PS)
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]

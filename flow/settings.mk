@@ -6,7 +6,8 @@ export LANES ?= 2
 export NUM_THREADS ?= 8
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Speed grade: 1000mhz for releases 1.2 and 3.1, 1250mhz for release 2.1.
+# Speed grade: 1000mhz for the two- and three-lane releases at 1.0 GHz,
+# 1250mhz for the 1.25 GHz grade.
 # The constraints take the core period from CLOCK_PERIOD_PS.
 export SPEED_GRADE ?= 1000mhz
 ifeq ($(SPEED_GRADE),1250mhz)
