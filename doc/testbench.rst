@@ -16,7 +16,7 @@ seed's last digit, so the two clocks never share an edge. The 1.25 GHz
 grade runs the same bench with ``+period_ns=0.8`` on every run
 (``grades/1250mhz/design.json``), so the crossings are exercised at a clock
 ratio of 3.125 to 1. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
-0 in every run but ``scan_hold``.
+0 in every run but ``scan_hold`` and ``test_mode_reset``.
 
 The core side runs at the falling edge of ``core_clk``, where every output is
 settled. At each falling edge the bench:
@@ -135,10 +135,9 @@ The bench changes ``ahb_hwdata`` only now and then, and pulses ``core_rst_n``
 low for 16 cycles at random times to free a stuck write. In capture the gates
 work as in ``func`` and writes run to their write edge, so core reset pulses
 are rarer there. ``fabric_rst_n`` is pulsed in every phase for its minimum of
-4 cycles. The AHB side stays idle from each reset pulse until 8 cycles after
-it. At equal clock rates a command sent just after a fabric reset can reach
-the core while it still runs the write whose request the reset dropped,
-which the write data assertion in the RTL rejects.
+4 cycles. The AHB pins stay random through every reset pulse and right after
+it, and the low ``in_ready`` of a core reset pulse is not counted as a write
+bubble.
 
 Each phase must show the write bubbles on ``in_ready`` given in the table and
 accept as many descriptors as a quarter of its cycles, or the run fails,
@@ -196,6 +195,55 @@ would be seen only by a lookup that falls in between. The release of
 ``core_rst_n`` sits at one phase of the two clocks, since the seed moves the
 fabric clock in steps of 10 ps only.
 
+Fabric resets between commands in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode both clocks run at the same rate, so a fabric reset of minimum
+length can end while the core still runs the access whose request the reset
+dropped, and the next command of that channel then reaches the core before
+that access is over. The end of the ``scan_hold`` run (also alone as
+``+test=test_mode_reset``) drives this case. Both clocks run at 10 ns, and the
+bench delays the fabric clock once so that every rising core edge comes
+2.3 ns before a rising fabric edge. Before the exit it delays the clock by
+the rest of a period, which puts it back on its own edge grid.
+
+In each trial a command ends its data phase at fabric edge F0, and
+``fabric_rst_n`` is low at 4 rising fabric edges from F1, F2, F3, F4 or F5.
+A second command of the same channel, always for a port entry, has its
+address phase in the first cycle after the release. A request rises only
+once the previous acknowledge has fallen, so each trial starts 8 fabric
+cycles after the channel is idle. The trials are made in capture and then
+in shift:
+
+=========  ======================================  =======
+Channel    First command                           Offsets
+=========  ======================================  =======
+write      WCOMMAND for a port entry               1 to 5
+write      WCOMMAND for a VRF, VLAN or LAG entry   1
+read-back  RCOMMAND for a port entry of an idle    1 to 5
+           lane, the second to the next lane
+=========  ======================================  =======
+
+In capture both commands must get OKAY after one wait state, and busy must
+clear with the aborted bit clear. A write trial must show exactly two write
+bubbles on ``in_ready``, since the core saw the first request. The second
+must come at least k+2 core cycles after the first, where k is the write
+offset of the first command's table, because the core's write data register
+is held until one edge after the write edge. Write busy may fall only after
+the second write's port-table edge, 8 core cycles after its bubble. A
+read-back trial must show no bubble, and RDATA is not checked, because the
+macros are idle. In shift nothing is checked at the pins, because on a
+netlist the flops shift chain data. The write data assertion in
+``eif_access`` must stay quiet in both modes. The run then leaves test mode
+as above, reads back every written entry from every copy and sends every
+pooled chain on every lane. With the current RTL the bubbles of a capture
+trial are 11 core cycles apart for a port entry and 9 for the other tables,
+and write busy clears 3 core cycles after the second write edge.
+
+The case is driven at one phase of the two clocks. On a netlist only the
+capture trials are checked, and the shift trials rest on the assertion,
+which only the RTL has.
+
 Runs
 ----
 
@@ -241,8 +289,9 @@ readback_wait  lane 0 at full rate with a read-back of     read-back stays busy,
                a read-back and a write of one table        done only once stored
 scan_hold      tables filled, then at 100 MHz shift on     every entry of every copy unchanged, lookups
                scan_en alone, shift and capture with       as written before the test, writes work
-               every input random, both resets before      after it
-               test_mode falls
+               every input random, both resets before      after it, then write bubbles and busy of
+               test_mode falls, then commands around       commands around fabric resets, and every
+               fabric resets in test mode                  entry again
 =============  ==========================================  ==============================================  ========
 
 MTU and tags
