@@ -184,11 +184,11 @@ error_capture_mutants: grade_sources lanes3_sources
 	tests/error_capture/mutants.sh -s $(GRADE_SOURCES) -p 0.8 -w $(ERROR_CAPTURE_WORK)/mutants_1250mhz
 	tests/error_capture/mutants.sh -s $(LANES3_SOURCES) -w $(ERROR_CAPTURE_WORK)/mutants_lanes3
 
-# Continuous integration: lock, RTL and bench of release 1.2, of the 1.25 GHz
-# grade and of the three-lane derivative, with mutants and coverage of 1.2
+# Continuous integration: lock, RTL and bench of release 1.3, of the 1.25 GHz
+# grade and of the three-lane derivative, with mutants and coverage of 1.3
 # and of the grade; the clock gating and error capture benches and their
 # faulty copies; the constraints before routing on the synthesized netlists
-# of 1.2 and of the grade; and the derivative's flow through placement with
+# of 1.3 and of the grade; and the derivative's flow through placement with
 # the floorplan and scan check and the constraints on its placed database.
 # Every release shares the flow scripts, so only the derivative is placed
 # here, beside the function checks.
@@ -225,7 +225,7 @@ ci_flow:
 	signoff run signoff/eif_lanes3.toml --early $(LANES3_RESULTS)/6_place.odb -j $(CI_JOBS) \
 	  --out build/signoff/ci-early-lanes3
 
-# Sign-off: release 1.2 to GDS with the signoff command and the project's own
+# Sign-off: release 1.3 to GDS with the signoff command and the project's own
 # checks, then the same for the 1.25 GHz grade; beside them the three-lane
 # derivative, whose build is the longest. Every part runs, and each target
 # fails if any of its parts fails. With make -j2 the derivative is built

@@ -8,7 +8,7 @@ beyond ``doc/interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 into
+``make views`` writes the hand-off views of release 1.3 into
 ``build/views/``, all from its routed database ``build/eif/6_final.odb``,
 and ``make views_only`` writes the views of a given ``RESULTS_DIR`` again
 without running the flow first.
@@ -57,34 +57,36 @@ they hold for this route only.
 the pin stage writes. ``make views_pin_order`` copies a new build's file over
 it, so that a change of the pins shows as a change of this file.
 
-Release 1.2
+Release 1.3
 ~~~~~~~~~~~
 
-Release 1.2 replaces releases 1.0 and 1.1. Its function is that of 1.1, with
-the MTU check that counts the pushed tags, and the slave now refuses a
-WCOMMAND or RCOMMAND write with the ERROR response while STATUS bit 4 shows
-the core in reset (``doc/interface.rst``). A driver that writes a command
-right after a core reset must wait for that bit to read 0, or write the
-command again after an ERROR.
+Release 1.3 replaces release 1.2. Its registers, commands and responses are
+those of 1.2. The core now starts a table write or a read-back only once the
+previous access of that channel has ended, which changes nothing that a
+driver sees in functional mode. The slave refuses a WCOMMAND or RCOMMAND
+write with the ERROR response while STATUS bit 4 shows the core in reset
+(``doc/interface.rst``), so a driver that writes a command right after a
+core reset must wait for that bit to read 0, or write the command again
+after an ERROR.
 
 The block is implemented again from synthesis, so the pipe must take every
 view again. The outline, every pin's edge, order, layer, place and width
 (``views/pin_order.csv``), the supply pins on M8 and M9 and the clock pin's
-place are those of 1.0. In run K1 ``core_clk`` arrives at 256.4 to 314.3 ps
-at SS and 175.4 to 216.5 ps at FF (``runs/clock_report_1_2.txt``), against
-268.3 to 323.0 ps and 185.8 to 224.1 ps in release 1.0, so the pipe's clock
+place are those of 1.0. In run M1 ``core_clk`` arrives at 262.8 to 316.3 ps
+at SS and 179.9 to 219.2 ps at FF (``runs/clock_report_1_3.txt``), against
+256.4 to 314.3 ps and 175.4 to 216.5 ps in release 1.2, so the pipe's clock
 spine need not change. The register nearest the mean arrival, which the
-shipped SDC files name, sees 278.0 ps at SS and 192.1 ps at FF (late). The
-views were written from K1's database and read back, the pin order equal to
+shipped SDC files name, sees 285.0 ps at SS and 196.3 ps at FF (late). The
+views were written from M1's database and read back, the pin order equal to
 the committed one and the shipped SDC within 0.001 ps of the project's
-constraints in both modes at SS and FF. Run K1 draws 92.2 mW at TT on the
+constraints in both modes at SS and FF. Run M1 draws 92.4 mW at TT on the
 workload (an estimate, since the SRAM views are typical only), and the
-block's own static drop is 0.87% on VDD (6.1 mV) and 0.77% on VSS.
+block's own static drop is 0.90% on VDD (6.3 mV) and 0.78% on VSS.
 
-Release 2.1, the 1.25 GHz grade
+Release 2.2, the 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is the block for the chip's 1.25 GHz grade: release 1.2's
+Release 2.2 is the block for the chip's 1.25 GHz grade: release 1.3's
 function with ``core_clk`` at 0.8 ns, implemented from synthesis.
 ``make views_1250mhz`` writes its views into ``build/views_1250mhz/`` from
 ``build/eif_1250mhz/6_final.odb``, with the same files and checks as above.
@@ -92,14 +94,14 @@ function with ``core_clk`` at 0.8 ns, implemented from synthesis.
 What stays the same: the outline (die 239.274 x 150.930 um), every pin's
 edge, order, layer, place and width (``views/pin_order.csv``), the supply
 pins on M8 and M9, the routing layers, the clock pin at the southwest corner
-and the reset lengths. The LEF is 1.2's but for its comment line. Sign-off
+and the reset lengths. The LEF is 1.3's but for its comment line. Sign-off
 holds the grade's ports, pins, pin order and
-outline to release 1.2's routed database, so the grade takes 1.2's place in
+outline to release 1.3's routed database, so the grade takes 1.3's place in
 the pipe without a change of the pipe's floorplan or pin assignment. The
-core clock's insertion delay is close to 1.2's, so the clock spine need not
-change: in run K2 it is 249.6 to 298.6 ps at SS and 175.0 to 203.7 ps at FF,
-with 48.9 and 28.7 ps of skew (``runs/clock_report_2_1.txt``), against
-256.4 to 314.3 ps and 175.4 to 216.5 ps in release 1.2.
+core clock's insertion delay is close to 1.3's, so the clock spine need not
+change: in run M2 it is 260.4 to 312.5 ps at SS and 176.9 to 216.0 ps at FF,
+with 52.1 and 39.1 ps of skew (``runs/clock_report_2_2.txt``), against
+262.8 to 316.3 ps and 179.9 to 219.2 ps in release 1.3.
 
 What the pipe must take again: the netlist, the GDS, both SPEF files, both
 Liberty models and the four SDC files. The models and the SDC are timed at
@@ -110,17 +112,17 @@ a crossing bound of 0.8 ns. The AHB-Lite, interrupt and scan shift budgets
 are unchanged. The pipe's own budgets for the next-hop stage and the rewrite
 block must keep the same shares of its period.
 
-Power rises with the clock. Run K2 draws 115.0 mW at TT on the workload (an
-estimate, since the SRAM views are typical only), against 92.2 mW for
-release 1.2, with the specification's SRAM powers at full read rate of
+Power rises with the clock. Run M2 draws 114.4 mW at TT on the workload (an
+estimate, since the SRAM views are typical only), against 92.4 mW for
+release 1.3, with the specification's SRAM powers at full read rate of
 1.5 mW per 256x64 macro and 3.0 mW per 256x128 or 64x256 macro. The
-block's own static drop is 1.07% on VDD (7.5 mV) and 0.92% on VSS, and the
+block's own static drop is 1.22% on VDD (8.5 mV) and 0.97% on VSS, and the
 chip's grid must leave room for it within the 3% per rail.
 
-Release 3.1, the three-lane derivative
+Release 3.2, the three-lane derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is release 1.2's function with three lanes and 24 SRAMs, in an
+Release 3.2 is release 1.3's function with three lanes and 24 SRAMs, in an
 outline, floorplan, pin order and clock tree of its own. ``make
 views_lanes3`` writes its views into ``build/views_lanes3/`` from
 ``build/eif_lanes3/6_final.odb``, with the same files and checks as above,
@@ -154,33 +156,33 @@ east      lane 2: the same for bit 2 and ``out_desc[512]``          122.4 to 179
 On the north edge the 89 AHB pins, ``fabric_clk``, ``fabric_rst_n`` and
 ``irq`` lie between x 108.5 and 128.5 um, over the gap in the lane 2 macro
 row. On the south edge the 26 scan and test pins lie between x 109.8 and
-286.8 um. The register map is release 1.2's, and a read command for copy 3
+286.8 um. The register map is release 1.3's, and a read command for copy 3
 gets the ERROR response. The reset lengths, the port budgets, the AHB-Lite
-behaviour and the scan ports are those of release 1.2.
+behaviour and the scan ports are those of release 1.3.
 
 ``core_clk`` still enters at the southwest corner, and its pin drives the
 first buffer of the tree's main line (a ``BUFx16f``, 2.3 to 2.8 fF from SS to
-FF, and its wire). In run K3 the insertion delay is 273.9 to 342.5 ps at SS
-and 191.1 to 243.2 ps at FF, with 68.6 and 52.1 ps of skew
-(``runs/clock_report_3_1.txt``), so the pipe's clock spine must allow for up
-to 343 ps at SS, against 314 ps for release 1.2. The mean arrival at the
-core port registers, from which the port budgets count, is 295.3 ps at SS
-and 200.7 ps at FF, and those registers lie within 20.6 ps of it.
-``fabric_clk`` arrives at 163.8 to 195.7 ps at SS, its port registers
-within 16.0 ps of their mean of 168.7 ps.
+FF, and its wire). In run M3 the insertion delay is 270.6 to 334.2 ps at SS
+and 185.7 to 238.8 ps at FF, with 63.6 and 53.1 ps of skew
+(``runs/clock_report_3_2.txt``), so the pipe's clock spine must allow for up
+to 335 ps at SS, against 317 ps for release 1.3. The mean arrival at the
+core port registers, from which the port budgets count, is 293.0 ps at SS
+and 199.3 ps at FF, and those registers lie within 32.3 ps of it.
+``fabric_clk`` arrives at 159.6 to 200.3 ps at SS, its port registers
+within 18.8 ps of their mean of 167.5 ps.
 
-Run K3 draws 140.7 mW at TT on the workload (an estimate, since the SRAM
+Run M3 draws 141.0 mW at TT on the workload (an estimate, since the SRAM
 views are typical only, with the specification's powers at full read rate
 of 1.2 mW per 256x64 macro and 2.4 mW per 256x128 or 64x256 macro), against
-92.2 mW for release 1.2. Its own static drop is 0.82% on VDD (5.8 mV) and
-0.70% on VSS, so the chip's grid keeps about 2.2% of the 3% per rail for
-itself, as for release 1.2.
+92.4 mW for release 1.3. Its own static drop is 0.79% on VDD (5.6 mV) and
+0.68% on VSS, so the chip's grid keeps about 2.2% of the 3% per rail for
+itself, as for release 1.3.
 
-What differs from release 1.2 for the pipe: the outline and pin order above,
+What differs from release 1.3 for the pipe: the outline and pin order above,
 the third lane's ports, a read-back copy 2, the clock arrival, the power and
-every view. The scan chains hold 831 core flops each in chains 0 to 9, 827
+every view. The scan chains hold 831 core flops each in chains 0 to 9, 828
 in chain 10 and 584 fabric flops in chain 11, and every link still inverts,
-so chains 0 to 10 invert end to end and chain 11 does not.
+so chains 0 to 9 invert end to end and chains 10 and 11 do not.
 
 Checks
 ~~~~~~
@@ -249,19 +251,19 @@ Clocks and resets
 
 ``core_clk`` must be connected at its pin at the southwest corner from the
 pipe's clock spine tap. The block's own tree balances every flop and SRAM
-clock pin behind that pin. In run K1 (release 1.2) the insertion delay is
-256.4 to 314.3 ps at SS and 175.4 to 216.5 ps at FF, with 57.9 ps and
-41.1 ps of skew (``runs/clock_report_1_2.txt``), and the spine must allow
+clock pin behind that pin. In run M1 (release 1.3) the insertion delay is
+262.8 to 316.3 ps at SS and 179.9 to 219.2 ps at FF, with 53.5 ps and
+39.3 ps of skew (``runs/clock_report_1_3.txt``), and the spine must allow
 for it. The pin's load is the first trunk buffer (a BUFx16f, 2.3 to 2.8 fF
 from SS to FF) and its wire, 2.5 to 3.5 fF in all as extracted in run F8 of
-release 1.0, whose tree structure K1 keeps. The constraints drive every
+release 1.0, whose tree structure M1 keeps. The constraints drive every
 input, the clock ports too, from a BUFx4_ASAP7_75t_L, and the figures above
 count from the port through that driver, which added 4 to 6 ps at SS. A
 faster spine edge than that driver's (16 to 18 ps of slew at SS) only makes
 the block earlier. The port budgets count from the mean arrival at the
 registers, which the shipped SDC files give for each corner. Shift mode uses
 the same pin and tree at 100 MHz, with every clock gate open. ``fabric_clk``
-enters on the north edge beside the AHB pins (143.6 to 176.6 ps at SS). The
+enters on the north edge beside the AHB pins (134.0 to 166.3 ps at SS). The
 two clocks are asynchronous, and every crossing between them is inside the
 block.
 
@@ -287,20 +289,20 @@ Power
 The block's supply pins are the M8 and M9 straps of its grid, 1.6 um wide at
 a pitch of 21.6 um, which the chip's grid lands on. Signals of the block use
 M1 to M7 only, and the abstract blocks those layers over the whole block, so
-the chip may use M8 and M9 between the straps. In run K1 the block draws
-92.2 mW at TT in the functional workload (an estimate from the typical-only
+the chip may use M8 and M9 between the straps. In run M1 the block draws
+92.4 mW at TT in the functional workload (an estimate from the typical-only
 SRAM views and the specification's macro powers), and its own static drop,
-fed from the M9 pins, is 0.87% on VDD (6.1 mV) and 0.77% on VSS. The chip's grid therefore has about 2.2% of the
+fed from the M9 pins, is 0.90% on VDD (6.3 mV) and 0.78% on VSS. The chip's grid therefore has about 2.2% of the
 3% per rail left down to the M9 pins.
 
 Test
 ----
 
 Scan uses 12 chains at up to 100 MHz: chains 0 to 9 hold 572 ``core_clk``
-flops each and chain 10 holds 565, and chain 11 holds the 583 ``fabric_clk``
+flops each and chain 10 holds 566, and chain 11 holds the 583 ``fabric_clk``
 flops. ``scan_in[n]`` and ``scan_out[n]`` sit in pairs on the south edge.
-Every link inverts (the scan flop has only an inverting output), so chains
-10 and 11 invert end to end and the others do not. The first flop of each
+Every link inverts (the scan flop has only an inverting output), so chain
+11 inverts end to end and the others do not. The first flop of each
 two-flop synchronizer and both flops of the core reset synchronizer stay out
 of the chains, and the second flops are on them.
 
@@ -314,7 +316,8 @@ lengths, and then lowers ``test_mode``. Both must be 0 in functional mode.
 Open items
 ----------
 
-Release 1.2 is signed off in run K1, whose views these are. Hold at FF
-keeps 5.1 ps inside the block, the ECO stage's margin. Flat timing at the pipe can
+Release 1.3 is signed off in run N1 on the database of run M1, whose views
+these are. Hold at FF keeps 4.6 ps inside the block, just under the ECO
+stage's margin of 5 ps. Flat timing at the pipe can
 take a few ps of that, so the pipe should time the block flat with its SPEF
 before its own sign-off. The README keeps the current state.

@@ -316,7 +316,9 @@ before the launch edge (``set_multicycle_path -setup 2`` and ``-hold 2``). The
 testbench checks this with an assertion on the write data register. Address,
 ``ce_in`` and ``we_in`` keep single-cycle timing.
 
-The core raises the write acknowledge after the write edge. The fabric side
+The core raises the write acknowledge at T+k+1, one edge after the write
+edge, and the write ends at that edge whether or not its request is still
+high, so the next write's C comes at T+k+2 at the earliest. The fabric side
 ends the access when it sees the acknowledge, drops the request, and is free
 for the next write once the acknowledge has fallen.
 
@@ -668,11 +670,11 @@ estimated).
 Speed grade of 1.25 GHz
 -----------------------
 
-Release 2.1 is the block for the chip's faster grade, with ``core_clk`` at
-0.8 ns. Its function and cycle behaviour are those of release 1.2: 11 cycles
+Release 2.2 is the block for the chip's faster grade, with ``core_clk`` at
+0.8 ns. Its function and cycle behaviour are those of release 1.3: 11 cycles
 of latency, one descriptor per lane per cycle, and the MTU check that counts
 the pushed tags. Its outline, pins, pin order, SRAMs and corner clock entry
-are those of release 1.2, so it drops into the same place in the pipe. It is
+are those of release 1.3, so it drops into the same place in the pipe. It is
 implemented again from synthesis with the same flow scripts, selected by
 ``SPEED_GRADE=1250mhz``, and signed off as ``eif_1250mhz``.
 
@@ -818,11 +820,11 @@ core clock and scales with it, so about 115 mW is expected. The static drop
 of release 1.1, 0.82% on VDD and 0.76% on VSS, grows to about 1.0% on each
 rail, against the limit of 3%.
 
-Three-lane derivative (release 3.1)
+Three-lane derivative (release 3.2)
 -----------------------------------
 
-Release 3.1 is the block with three lanes and 24 SRAMs at 1.0 GHz. Its
-function and cycle behaviour are those of release 1.2: 11 cycles of latency,
+Release 3.2 is the block with three lanes and 24 SRAMs at 1.0 GHz. Its
+function and cycle behaviour are those of release 1.3: 11 cycles of latency,
 one descriptor per lane per cycle, and the MTU check that counts the pushed
 tags. The three lanes come nearer the planned size than two (29,907 cells at
 its first synthesis against 20,715 for release 1.1). The derivative has its

@@ -15,7 +15,7 @@ STA := sta -no_init -no_splash -exit
 
 .PHONY: views views_only views_pin_order
 
-# The views of release 1.2 from its routed database
+# The views of release 1.3 from its routed database
 views: gds
 	@$(MAKE) --no-print-directory views_only
 

@@ -104,6 +104,16 @@ L3     8149701 (30)  3        sign-off, 3.1       +113.2    0         +3.7      
 B10    8149701       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.2 minutes, all pass            release_1_2.rst
 F17    7dcd80c (31)  2 and 3  sign-off, three     +203.8    0         +3.3         0         0        three SIGNOFF PASS, equal to K1   release_1_2.rst
                                                                                                       to K3, 1 h 51 min
+M1     eacbaa1 (32)  2        GDS, 1.3            +118.3    0         +4.6         0         0        40 minutes from synthesis         release_1_3.rst
+M2     eacbaa1 (32)  2        GDS, 2.2            +7.7      0         +4.5         0         0        48 minutes from synthesis         release_1_3.rst
+M3     eacbaa1 (32)  3        GDS, 3.2            +137.3    0         +5.1         0         0        ECO stage 78 minutes, every net   release_1_3.rst
+                                                                                                      routed again
+N1     a6bf2c1 (33)  2        sign-off, 1.3       +118.0    0         +4.6         0         0        SIGNOFF PASS, 28 pass, record     release_1_3.rst
+                                                                                                      written, mutants 86.7% / 90%
+N2     a6bf2c1 (33)  2        sign-off, 2.2       +7.1      0         +4.5         0         0        SIGNOFF PASS, 29 pass, record     release_1_3.rst
+                                                                                                      written, mutants 86.7% / 85%
+N3     a6bf2c1 (33)  3        sign-off, 3.2       +137.1    0         +5.0         0         0        SIGNOFF PASS, 28 pass, record     release_1_3.rst
+                                                                                                      written, mutants 86.7% / 95%
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -249,3 +259,15 @@ record compared against the K runs' rows.
 (31) F17 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
 ``7dcd80c`` with an empty build folder, all three releases built from
 synthesis. Slack is 1.2's setup and 2.1's hold.
+
+(32) M1 to M3 are ``make gds``, ``make grade_1250mhz`` and ``make lanes3``
+with ``NUM_THREADS=8`` from synthesis in an empty build folder with the RTL
+and flow of ``eacbaa1``, M1 and M3 side by side and M2 once M1 had built.
+Slack and hold are the ECO stage's own, extracted, at SS and at FF.
+
+(33) N1 to N3 are ``signoff run --record`` on the databases of M1 to M3
+with the bench of ``a6bf2c1``, N1 at 4 jobs and N2 and N3 side by side at 7
+(the grade with ``CLOCK_PERIOD_PS=800``), then the clock report and the
+project's checks, and ``make mutant_26`` after N3. Slack and hold are
+sign-off's. ``make views``, ``make views_1250mhz`` and ``make
+views_lanes3`` at ``a6bf2c1`` found every stage up to date by content.

@@ -1,52 +1,52 @@
 name,figure,value
 eif,bench_latency_cycles,11
 eif,bench_throughput_pct,100
-eif,cell_area_um2,4501.14
+eif,cell_area_um2,4589.19
 eif,core_area_um2,34446.6
 eif,die_area_um2,36113.6
 eif,excepted_endpoints,6982
 eif,exceptions,15
-eif,hold_slack_ns,0.005109
+eif,hold_slack_ns,0.004599
 eif,max_delays_ns,1
 eif,multicycles,4
 eif,period_ns,1
-eif,power_mw,92.2425
-eif,setup_slack_ns,0.203788
-eif,synth_cells,20837
-eif,timed_endpoints,33451
-eif,wire_length_um,354231
+eif,power_mw,92.3732
+eif,setup_slack_ns,0.118024
+eif,synth_cells,20869
+eif,timed_endpoints,33465
+eif,wire_length_um,359944
 eif_1250mhz,bench_latency_cycles,11
 eif_1250mhz,bench_throughput_pct,100
-eif_1250mhz,cell_area_um2,4508.11
+eif_1250mhz,cell_area_um2,4562.15
 eif_1250mhz,core_area_um2,34446.6
 eif_1250mhz,die_area_um2,36113.6
 eif_1250mhz,excepted_endpoints,6982
 eif_1250mhz,exceptions,15
-eif_1250mhz,hold_slack_ns,0.003303
+eif_1250mhz,hold_slack_ns,0.004505
 eif_1250mhz,max_delays_ns,0.8
 eif_1250mhz,multicycles,4
 eif_1250mhz,period_ns,0.8
-eif_1250mhz,power_mw,115.014
-eif_1250mhz,setup_slack_ns,0.051072
-eif_1250mhz,synth_cells,20837
-eif_1250mhz,timed_endpoints,33437
-eif_1250mhz,wire_length_um,355294
+eif_1250mhz,power_mw,114.445
+eif_1250mhz,setup_slack_ns,0.007101
+eif_1250mhz,synth_cells,20869
+eif_1250mhz,timed_endpoints,33435
+eif_1250mhz,wire_length_um,360513
 eif_lanes3,bench_latency_cycles,11
 eif_lanes3,bench_throughput_pct,100
-eif_lanes3,cell_area_um2,6630.14
+eif_lanes3,cell_area_um2,6817.13
 eif_lanes3,core_area_um2,51126.4
 eif_lanes3,die_area_um2,53152.9
 eif_lanes3,excepted_endpoints,9356
 eif_lanes3,exceptions,15
-eif_lanes3,hold_slack_ns,0.003695
+eif_lanes3,hold_slack_ns,0.004966
 eif_lanes3,max_delays_ns,1
 eif_lanes3,multicycles,4
 eif_lanes3,period_ns,1
-eif_lanes3,power_mw,140.669
-eif_lanes3,setup_slack_ns,0.113175
-eif_lanes3,synth_cells,29671
-eif_lanes3,timed_endpoints,47849
-eif_lanes3,wire_length_um,595576
+eif_lanes3,power_mw,141.026
+eif_lanes3,setup_slack_ns,0.137061
+eif_lanes3,synth_cells,29634
+eif_lanes3,timed_endpoints,47915
+eif_lanes3,wire_length_um,621107
 eif_mtu_tags,bench_latency_cycles,11
 eif_mtu_tags,bench_throughput_pct,100
 eif_mtu_tags,cell_area_um2,4508.41

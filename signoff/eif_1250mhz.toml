@@ -1,9 +1,9 @@
 include = "signoff/eif_1250mhz.limits.toml"
 design = "grades/1250mhz/design.json"
 
-# Release 2.1, the 1.25 GHz grade: release 1.2's RTL implemented from
+# Release 2.2, the 1.25 GHz grade: release 1.3's RTL implemented from
 # synthesis with the core clock at 0.8 ns. Every table from [power] on
-# repeats release 1.2's configuration, signoff/eif.toml, at the new period.
+# repeats release 1.3's configuration, signoff/eif.toml, at the new period.
 [vars]
 results = "build/eif_1250mhz"
 
@@ -12,13 +12,13 @@ synth = "$results/1_synth.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# The grade drops into release 1.2's place in the pipe, so its outline, pins
-# and pin order are those of release 1.2's routed database. Logic, placement
+# The grade drops into release 1.3's place in the pipe, so its outline, pins
+# and pin order are those of release 1.3's routed database. Logic, placement
 # and the clock tree are new.
 [frozen]
 start = "build/eif/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a speed grade that must drop into the place of release 1.2"
+reason = "a speed grade that must drop into the place of release 1.3"
 
 [power]
 mode = "func"

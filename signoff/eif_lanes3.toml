@@ -1,7 +1,7 @@
 include = "signoff/eif_lanes3.limits.toml"
 design = "derivatives/lanes3/design.json"
 
-# Release 3.1, the three-lane derivative: release 1.2's RTL with three lanes
+# Release 3.2, the three-lane derivative: release 1.3's RTL with three lanes
 # and 24 SRAMs, implemented from synthesis in an outline and floorplan of its
 # own at 1.0 GHz. The outline and pins are new, so no table is frozen.
 

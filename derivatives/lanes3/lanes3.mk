@@ -1,4 +1,4 @@
-# Release 3.1: the three-lane derivative of release 1.2, included by the Makefile
+# Release 3.2: the three-lane derivative of release 1.3, included by the Makefile
 #   make lanes3 | lanes3_place | lanes3_signoff | views_lanes3 | mutant_26
 
 LANES3_DIR := derivatives/lanes3

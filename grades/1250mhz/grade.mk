@@ -1,4 +1,4 @@
-# Release 2.1: the 1.25 GHz speed grade of release 1.2, included by the Makefile
+# Release 2.2: the 1.25 GHz speed grade of release 1.3, included by the Makefile
 #   make grade_1250mhz | grade_1250mhz_place | grade_1250mhz_signoff | views_1250mhz
 
 GRADE_DIR := grades/1250mhz
@@ -18,7 +18,7 @@ grade_sources:
 	    && for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SOURCES) -p1 --quiet < $$patch || exit 1; done'
 
 # The Liberty copies are made here first, so that a grade built beside
-# release 1.2 (make -j2) never reads one that the other is writing
+# release 1.3 (make -j2) never reads one that the other is writing
 grade_1250mhz_place: libs
 	@$(GRADE_MAKE) place
 
@@ -26,7 +26,7 @@ grade_1250mhz: libs
 	@$(GRADE_MAKE) gds
 
 # Sign-off of the grade, its clock report and the project's checks. The
-# frozen check compares it with release 1.2's routed database.
+# frozen check compares it with release 1.3's routed database.
 grade_1250mhz_signoff: grade_1250mhz gds
 	@status=0; \
 	CLOCK_PERIOD_PS=800 signoff run signoff/eif_1250mhz.toml -j $(NUM_THREADS) || status=1; \
