@@ -71,8 +71,8 @@ Lane count
 The bench has no lane count of its own. It takes L from ``LANES`` in the
 model package, and the block takes its count from the default of its own
 ``LANES`` parameter, because sign-off lets the bench override no parameter.
-Releases 1.2 and 2.1 have two lanes. The three-lane derivative
-(release 3.1, ``derivatives/lanes3/``) patches both defaults to 3 in its copy
+Releases 1.3 and 2.2 have two lanes. The three-lane derivative
+(release 3.2, ``derivatives/lanes3/``) patches both defaults to 3 in its copy
 of the sources and runs the same bench from that copy, so RTL, model and
 bench agree there with no bench patch of the derivative's own.
 
@@ -227,22 +227,73 @@ read-back  RCOMMAND for a port entry of an idle    1 to 5
 In capture both commands must get OKAY after one wait state, and busy must
 clear with the aborted bit clear. A write trial must show exactly two write
 bubbles on ``in_ready``, since the core saw the first request. The second
-must come at least k+2 core cycles after the first, where k is the write
-offset of the first command's table, because the core's write data register
-is held until one edge after the write edge. Write busy may fall only after
-the second write's port-table edge, 8 core cycles after its bubble. A
-read-back trial must show no bubble, and RDATA is not checked, because the
-macros are idle. In shift nothing is checked at the pins, because on a
-netlist the flops shift chain data. The write data assertion in
-``eif_access`` must stay quiet in both modes. The run then leaves test mode
-as above, reads back every written entry from every copy and sends every
-pooled chain on every lane. With the current RTL the bubbles of a capture
-trial are 11 core cycles apart for a port entry and 9 for the other tables,
-and write busy clears 3 core cycles after the second write edge.
+must come at least k+3 core cycles after the first, where k is the write
+offset of the first command's table. The specification ("Write sequence")
+ends the first write at its acknowledge edge T+k+1 even though the reset has
+dropped its request, and the next write's C comes one edge later at the
+earliest. The port trials reach that minimum with the current RTL, and the
+run fails if no capture trial does, because the bound would then be
+untested. Write busy may fall only after the second write's port-table edge,
+8 core cycles after its bubble. A read-back trial must show no bubble, and
+RDATA is not checked, because the macros are idle.
+
+After the read-back trials, still in capture and with the lanes idle, each
+copy is read back four times, a port entry from even copies and a VRF entry
+from odd ones. The commands follow rests of 8, 9, 10 and 11 fabric cycles
+after the read that showed the previous read-back done, so the core sees the
+requests at both parities of its cycle count. The core starts a read-back at
+the first edge that sees the request rise once the previous one has ended,
+and on an idle lane every cycle gives a slot ("Read-back sequence"). With
+both clocks at 10 ns and a fixed phase, read busy must therefore clear the
+same number of fabric cycles after the data phase of every command to one
+copy. STATUS is read at every fabric edge, and the bench checks that the
+number of reads equals the fabric cycles passed.
+
+In shift nothing is checked at the pins, because on a netlist the flops
+shift chain data. The write data assertion in ``eif_access`` must stay quiet
+in both modes. The run then leaves test mode as above, reads back every
+written entry from every copy and sends every pooled chain on every lane.
+With the current RTL the bubbles of a capture trial are 11 core cycles apart
+for a port entry and 9 for the other tables, write busy clears 3 core cycles
+after the second write edge, and read busy clears 9 fabric cycles after
+every read-back command, at two lanes and at three.
 
 The case is driven at one phase of the two clocks. On a netlist only the
 capture trials are checked, and the shift trials rest on the assertion,
-which only the RTL has.
+which only the RTL has. The read-back timing is checked on idle lanes only.
+
+Copies of ``eif_access.sv`` with the changes of mutants 26 and 27 of
+release 1.3's sign-off draw fail these checks. The copy of mutant 26 leaves
+out the write data assertion, which a netlist does not have either, because
+in the RTL the assertion fires first. A third copy, which holds write busy
+one edge longer, shows that the guard on the minimum spacing fires:
+
+===========================================  ====================================
+Copy of ``eif_access.sv``                    First failure, in capture
+===========================================  ====================================
+mutant 26, ``write_finish`` left out of      port write trial at offset 1
+``write_busy``
+mutant 27, next state of ``read_running``    third read-back of copy 0, a port
+inverted                                     entry after a rest of 10 cycles
+write busy held one edge longer              end of the write trials
+===========================================  ====================================
+
+The three messages are, in that order::
+
+    second write bubble 10 core cycles after the first, 11 at the least
+    busy clear 9 fabric cycles after the command after a rest of 10, 10 after a rest of 8
+    no capture trial put its second write bubble at the earliest edge, so that bound went untested
+
+Each copy was built with the two-lane sources and run as ``test_mode_reset``
+and as ``scan_hold`` with seeds 1 and 11, each at 1.0 and 0.8 ns, and failed
+every run at the same trial. The copies of mutants 26 and 27 were also built
+with the derivative's sources and failed ``test_mode_reset`` at 1.0 ns with
+the same messages. No copy was run as a netlist. The RTL passes
+``test_mode_reset`` at 1.0 and 0.8 ns and ``access`` with two and three
+lanes, and ``scan_hold`` with seeds 1, 2, 3 and 11 at two lanes and seed 11
+at three. The read-backs after rests add 166 cycles at 10 ns to
+``scan_hold``, about 5% of its simulated time, and its run time of about 0.2
+s showed no change beyond the noise. The other runs were not repeated.
 
 Runs
 ----
@@ -290,8 +341,9 @@ readback_wait  lane 0 at full rate with a read-back of     read-back stays busy,
 scan_hold      tables filled, then at 100 MHz shift on     every entry of every copy unchanged, lookups
                scan_en alone, shift and capture with       as written before the test, writes work
                every input random, both resets before      after it, then write bubbles and busy of
-               test_mode falls, then commands around       commands around fabric resets, and every
-               fabric resets in test mode                  entry again
+               test_mode falls, then commands around       commands around fabric resets, read-back
+               fabric resets and read-backs after rests    times after rests, and every entry again
+               in test mode
 =============  ==========================================  ==============================================  ========
 
 MTU and tags
@@ -422,21 +474,19 @@ the synchronized valid low``).
 Mutants that survive
 --------------------
 
-Five of sign-off's drawn mutants survive the main bench in release 1.2, as
-they did in releases 1.0 and 1.1, since the draw is the same. Each changes
-when a clock gate opens, which the pins can't show, and the gating bench
-catches each of them when the same change is made in a copy of the RTL:
+Six of sign-off's 50 drawn mutants survive the main bench in release 1.3.
+Four change when a clock gate opens, which the pins can't show, and the
+gating bench catches each of them when the same change is made in a copy of
+the RTL:
 
 =========  =========================================================  ==========================================
 Mutant     Change                                                     Caught by the gating bench
 =========  =========================================================  ==========================================
-19 (all)   reset term inverted in the enable of lane 0's stage        check a: ``stage_clk[9]`` of lane 0 gets
+20 (all)   reset term inverted in the enable of lane 0's stage        check a: ``stage_clk[9]`` of lane 0 gets
            gate 9                                                     100 edges in 100 idle cycles
 107        the same in stage gate 10                                  check a: ``stage_clk[10]``, 100 edges
 (control)
-31 (all)   lane 0's VRF ``capture_pending`` stuck at 1                check a: the VRF capture clock gets 99
-                                                                      edges
-24 (all)   reset value of the port level's ``marker`` inverted        check a: one edge on the read register's
+25 (all)   reset value of the port level's ``marker`` inverted        check a: one edge on the read register's
                                                                       clock right after the reset
 100        reset value of the port level's ``capture_pending``        check a: one edge on the port capture
 (control)  inverted                                                   clock right after the reset
@@ -444,30 +494,40 @@ Mutant     Change                                                     Caught by 
 
 The copies in ``tests/cases/gating_mutants/`` make each change in every
 lane, or at lane 0 through the lane's parameter, where sign-off's mutant
-touches lane 0's instance alone. None of the five is equivalent to the
-design, since each changes a gated clock, so no equivalence proof was run
-for them. Sign-off's mutant rates are unchanged by the gating bench, which
-it does not run: 90% over all modules and 90% in control logic for release
-1.2 (run K1).
+touches lane 0's instance alone. A fifth copy holds lane 0's VRF
+``capture_pending`` at 1, a survivor of the draws of releases 1.0 to 1.2
+that the new RTL no longer draws. The bench fails it at check a (the VRF
+capture clock gets 99 edges). None of these is equivalent to the design,
+since each changes a gated clock, so no equivalence proof was run for them.
+
+The other two, 26 (``write_finish`` left out of ``write_busy``) and 27 (the
+next state of ``read_running`` inverted), change the edge at which the
+access channels of ``eif_access`` start a write or a read-back. Copies of
+the RTL with their changes fail the test-mode checks described under
+"Fabric resets between commands in test mode", which are part of the
+``scan_hold`` run. Sign-off's rates of release 1.3, 86.7% over all modules
+and 90% in control logic (run N1), come from the bench before those checks.
 
 The 1.25 GHz grade draws the same mutants. At 0.8 ns mutant 105 (control),
 the inverted load condition of the fabric's error capture word, survives as
-well, and the error capture bench above catches it. Its rates stay at 90%
-and 85%, since sign-off runs neither of the two benches.
+well, and the error capture bench above catches it. Its rates were 86.7% and
+85% in run N2, since sign-off runs neither the gating nor the error capture
+bench.
 
-The three-lane derivative's RTL differs, so its draw differs too. The main
-bench catches 27 of its 30 mutants (90%) and 19 of 20 in control logic (95%),
-and four survive:
+The three-lane derivative's RTL differs, so its draw differs too. The bench
+before the test-mode checks caught 26 of its 30 mutants (86.7%) and 19 of 20
+in control logic (95%) in run N3, and five survive:
 
 =========  =========================================================  ==========================================
 Mutant     Change                                                     Caught by
 =========  =========================================================  ==========================================
-28 (all)   reset term inverted in the enable of lane 0's stage        the gating bench, as 19
+29 (all)   reset term inverted in the enable of lane 0's stage        the gating bench, as 20
            gate 9
-27 (all)   reset value of lane 0's port ``marker`` inverted           the gating bench, as 24
+28 (all)   reset value of lane 0's port ``marker`` inverted           the gating bench, as 25
 107        reset value of lane 0's port ``capture_pending``           the gating bench, as 100
 (control)  inverted
-26 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      none can, equivalent (``make mutant_26``)
+30 (all)   ``write_finish`` left out of ``write_busy``                the test-mode write check, as 26
+27 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      none can, equivalent (``make mutant_26``)
            reset
 =========  =========================================================  ==========================================
 
@@ -478,7 +538,7 @@ all three lanes, 74 groups in every window, with a burst on each lane.
 ``make gating`` also builds a copy of the derivative with lane 2's stage 5
 gate held open (``tests/cases/gating_lane2_stage5_on.patch``) and requires
 the bench to fail it on that group, which it does at check a. Copies of the
-derivative with the changes of 19, 24 and 100 (the patches of
+derivative with the changes of 20, 25 and 100 (the patches of
 ``tests/cases/gating_mutants/`` on the derivative's sources, built by hand,
 not by a make target) fail at check a as well.
 
@@ -486,8 +546,9 @@ Verilator 5.046 lost the checker's ``pop_front`` on a queue inside an array
 of three queues (with two it worked), so the bench keeps each lane's
 expected deliveries in a ring with head and tail counts.
 
-Mutant 26 is equivalent to the design whenever the lane's reset lasts at
-least two edges. The flop is clocked at every core edge and its only reader,
+The ``a2_vlan_read`` mutant (26 in the draws of releases 3.0 and 3.1, 27 in
+3.2's) is equivalent to the design whenever the lane's reset lasts at least
+two edges. The flop is clocked at every core edge and its only reader,
 ``r2_vlan_read``, is reset. By the second edge of a reset the stage valid
 bits are 0, so the flop reads 0 from then on, exactly as with its reset. A
 reset of one edge would let a stale VLAN read reach ``readback_taken``, but
