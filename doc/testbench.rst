@@ -474,8 +474,8 @@ the synchronized valid low``).
 Mutants that survive
 --------------------
 
-Six of sign-off's 50 drawn mutants survive the main bench in release 1.3.
-Four change when a clock gate opens, which the pins can't show, and the
+Four of sign-off's drawn mutants survive the main bench in release 1.3.
+Each changes when a clock gate opens, which the pins can't show, and the
 gating bench catches each of them when the same change is made in a copy of
 the RTL:
 
@@ -500,23 +500,25 @@ that the new RTL no longer draws. The bench fails it at check a (the VRF
 capture clock gets 99 edges). None of these is equivalent to the design,
 since each changes a gated clock, so no equivalence proof was run for them.
 
-The other two, 26 (``write_finish`` left out of ``write_busy``) and 27 (the
-next state of ``read_running`` inverted), change the edge at which the
-access channels of ``eif_access`` start a write or a read-back. Copies of
-the RTL with their changes fail the test-mode checks described under
-"Fabric resets between commands in test mode", which are part of the
-``scan_hold`` run. Sign-off's rates of release 1.3, 86.7% over all modules
-and 90% in control logic (run N1), come from the bench before those checks.
+Two more, 26 (``write_finish`` left out of ``write_busy``) and 27 (the next
+state of ``read_running`` inverted), change the edge at which the access
+channels of ``eif_access`` start a write or a read-back. They survived the
+bench before the test-mode checks of "Fabric resets between commands in test
+mode" (run N1, 86.7% over all modules and 90% in control logic). With those
+checks, which are part of the ``scan_hold`` run, sign-off catches both, and
+its rates of release 1.3 are 93.3% and 90% (run N4).
 
 The 1.25 GHz grade draws the same mutants. At 0.8 ns mutant 105 (control),
 the inverted load condition of the fabric's error capture word, survives as
-well, and the error capture bench above catches it. Its rates were 86.7% and
-85% in run N2, since sign-off runs neither the gating nor the error capture
+well, and the error capture bench above catches it. Its rates are 93.3% and
+85% (run N5), since sign-off runs neither the gating nor the error capture
 bench.
 
 The three-lane derivative's RTL differs, so its draw differs too. The bench
 before the test-mode checks caught 26 of its 30 mutants (86.7%) and 19 of 20
-in control logic (95%) in run N3, and five survive:
+in control logic (95%) in run N3, and five survived. With them it also
+catches mutant 30, the derivative's ``write_finish`` change, so it catches 27
+(90%) and 19 (95%) in run N6, and four survive:
 
 =========  =========================================================  ==========================================
 Mutant     Change                                                     Caught by
@@ -526,7 +528,6 @@ Mutant     Change                                                     Caught by
 28 (all)   reset value of lane 0's port ``marker`` inverted           the gating bench, as 25
 107        reset value of lane 0's port ``capture_pending``           the gating bench, as 100
 (control)  inverted
-30 (all)   ``write_finish`` left out of ``write_busy``                the test-mode write check, as 26
 27 (all)   lane 2's ``a2_vlan_read`` left out of the synchronous      none can, equivalent (``make mutant_26``)
            reset
 =========  =========================================================  ==========================================

@@ -203,3 +203,63 @@ constraints' worst setup and hold within 0.001 ps in both modes at SS and
 FF, each Liberty model's clock-to-output at FF is at most 0.66 (two lanes)
 and 0.67 (three lanes) of that at SS, and 2.2's LEF equals 1.3's but for its
 comment line.
+
+The bench's new checks, runs N4 to N6
+-------------------------------------
+
+The two survivors of the new channel logic got a better test. After a fabric
+reset in test mode the bench now requires the second write's bubble at
+least k+3 core cycles after the first (the first write ends at its
+acknowledge edge), and the port trials reach that bound exactly. On idle
+lanes each copy is read back four times after rests of 8 to 11 fabric
+cycles, and read busy must clear the same number of fabric cycles after
+every command (``doc/testbench.rst``). Copies of ``eif_access.sv`` with the
+two changes fail at two and three lanes::
+
+    second write bubble 10 core cycles after the first, 11 at the least
+    busy clear 9 fabric cycles after the command after a rest of 10, 10 after a rest of 8
+
+Runs N4 to N6 are ``signoff run`` again on M1's, M2's and M3's databases
+with the bench of ``a1fd239``, the record compared against N's rows:
+
+======  =======  ======================================================================  ==============
+Run     Release  Verdict                                                                 Mutants, all /
+                                                                                         control
+======  =======  ======================================================================  ==============
+N4      1.3      ``SIGNOFF PASS eif: 29 passed; not applicable: frozen, antenna,         93.3 / 90%
+                 rebuilt, levels, faults``
+N5      2.2      ``SIGNOFF PASS eif_1250mhz: 30 passed; not applicable: antenna,         93.3 / 85%
+                 rebuilt, levels, faults``
+N6      3.2      ``SIGNOFF PASS eif_lanes3: 29 passed; not applicable: frozen,           90 / 95%
+                 antenna, rebuilt, levels, faults``
+======  =======  ======================================================================  ==============
+
+Mutants 26 and 27 of the two-lane draws and 30 of the derivative's are now
+caught. The survivors left are those of the table above other than these.
+
+Clean checkout, run F18
+-----------------------
+
+Run F18 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``800be5b`` with an empty build folder, with the bench before ``a1fd239``.
+It built all three releases from synthesis and signed them off in 8,545 s
+(2 hours 22 minutes), the derivative's ECO stage (4,171 s) being the longest
+part::
+
+    SIGNOFF PASS eif: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_1250mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eif_lanes3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to judge there, because the clone lies outside
+the folder beside which the locked limits are kept; N4 to N6 passed it. The
+record was compared against N's rows and passed in all three. The clock
+report, every project check and ``make mutant_26`` passed. ``1_synth.v``,
+``9_route.odb`` and ``6_final.odb`` of each release equal M1's, M2's and
+M3's byte for byte. The GDS files were not compared.
+
+CI, run B11
+-----------
+
+``.ci/run`` with an empty HOME in a fresh clone of ``a1fd239`` passed in
+722 s. The faulty copies of the gating and error capture benches failed
+there as they must.

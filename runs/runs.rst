@@ -114,6 +114,15 @@ N2     a6bf2c1 (33)  2        sign-off, 2.2       +7.1      0         +4.5      
                                                                                                       written, mutants 86.7% / 85%
 N3     a6bf2c1 (33)  3        sign-off, 3.2       +137.1    0         +5.0         0         0        SIGNOFF PASS, 28 pass, record     release_1_3.rst
                                                                                                       written, mutants 86.7% / 95%
+N4     a1fd239 (34)  2        sign-off, 1.3       +118.0    0         +4.6         0         0        SIGNOFF PASS, 29 pass, mutants    release_1_3.rst
+                                                                                                      93.3% / 90%
+N5     a1fd239 (34)  2        sign-off, 2.2       +7.1      0         +4.5         0         0        SIGNOFF PASS, 30 pass, mutants    release_1_3.rst
+                                                                                                      93.3% / 85%
+N6     a1fd239 (34)  3        sign-off, 3.2       +137.1    0         +5.0         0         0        SIGNOFF PASS, 29 pass, mutants    release_1_3.rst
+                                                                                                      90% / 95%
+F18    800be5b (35)  2 and 3  sign-off, three     +7.1      0         +4.5         0         0        three SIGNOFF PASS, equal to M1   release_1_3.rst
+                                                                                                      to M3, 2 h 22 min
+B11    a1fd239       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.0 minutes, all pass           release_1_3.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
@@ -271,3 +280,13 @@ with the bench of ``a6bf2c1``, N1 at 4 jobs and N2 and N3 side by side at 7
 project's checks, and ``make mutant_26`` after N3. Slack and hold are
 sign-off's. ``make views``, ``make views_1250mhz`` and ``make
 views_lanes3`` at ``a6bf2c1`` found every stage up to date by content.
+
+(34) N4 to N6 are ``signoff run`` again on the databases of M1 to M3 with
+the bench of ``a1fd239``, whose RTL and flow equal ``eacbaa1``'s, the
+record compared against the N runs' rows, N4 and N5 one after the other at
+4 jobs with N6 beside them.
+
+(35) F18 is ``make -j2 signoff NUM_THREADS=8`` in a fresh clone of
+``800be5b`` with an empty build folder, all three releases built from
+synthesis, with the bench before ``a1fd239``. Slack is the grade's setup
+and hold.

@@ -42,28 +42,43 @@ at commit `759de10`.
 | 1.2 | `7dcd80c` (run F17, layout equal to K1's) | commands refused while the core is in reset; the MTU tag change in the RTL; implemented from synthesis in 1.0's outline, pins and SRAMs | superseded, builds at `1764866`; SIGNOFF PASS, runs L1 and F17 (`runs/release_1_2.rst`) |
 | 2.1 | `7dcd80c` (run F17, layout equal to K2's) | release 1.2's function at 1.25 GHz (`grades/1250mhz/`, `SPEED_GRADE=1250mhz`) in 1.2's outline, pins and SRAMs | superseded, builds at `1764866`; SIGNOFF PASS, runs L2 and F17 |
 | 3.1 | `7dcd80c` (run F17, layout equal to K3's) | release 1.2's function with three lanes and 24 SRAMs (`derivatives/lanes3/`, `LANES=3`) | superseded, builds at `1764866`; SIGNOFF PASS, runs L3 and F17 |
-| 1.3 | `eacbaa1` (RTL and flow of run M1) | each channel starts an access only once its last one has ended; implemented from synthesis in 1.2's outline, pins and SRAMs | SIGNOFF PASS, run N1 (28 checks); clock report, every project check and the views pass |
-| 2.2 | `eacbaa1` (run M2) | release 1.3's function at 1.25 GHz in 1.2's outline, pins and SRAMs | SIGNOFF PASS, run N2 (29 checks, frozen included); clock report, every project check and the views pass |
-| 3.2 | `eacbaa1` (run M3) | release 1.3's function with three lanes and 24 SRAMs | SIGNOFF PASS, run N3 (28 checks); clock report, every project check, `make mutant_26` and the views pass |
+| 1.3 | `a1fd239` (run F18, layout equal to M1's) | each channel starts an access only once its last one has ended; implemented from synthesis in 1.2's outline, pins and SRAMs | SIGNOFF PASS, runs N4 (29 checks) and F18 from a clean checkout; clock report, every project check and the views pass |
+| 2.2 | `a1fd239` (run F18, layout equal to M2's) | release 1.3's function at 1.25 GHz in 1.2's outline, pins and SRAMs | SIGNOFF PASS, runs N5 (30 checks, frozen included) and F18; clock report, every project check and the views pass |
+| 3.2 | `a1fd239` (run F18, layout equal to M3's) | release 1.3's function with three lanes and 24 SRAMs | SIGNOFF PASS, runs N6 (29 checks) and F18; clock report, every project check, `make mutant_26` and the views pass |
 
 ## Status
 
-All three current releases are **signed off** from the databases of runs
-M1 to M3, with the bench of `a6bf2c1`:
+All three current releases are **signed off**, and one `make -j2 signoff`
+from a clean checkout rebuilds and signs off all three (run F18):
 
 - Runs M1, M2 and M3 built 1.3, 2.2 and 3.2 from synthesis in an empty
   build folder with the RTL and flow of `eacbaa1` (`make gds`, `make
-  grade_1250mhz`, `make lanes3`, 8 threads, two side by side).
-- Runs N1, N2 and N3 signed them off with `--record`, which wrote their rows
-  in `runs/signoff.csv`: SIGNOFF PASS with 28, 29 (frozen included) and 28
-  checks. The clock report and every project check pass on all three
-  databases, and `make mutant_26` passes on the derivative's sources.
-- The views of each (`make views`, `make views_1250mhz`, `make
-  views_lanes3`) were written from its database and read back, and those
-  runs found every stage up to date by content at `a6bf2c1`, so the
-  committed RTL and flow are those that built the three databases.
-- Not yet run for these releases: CI in a fresh clone and `make -j2
-  signoff` from a clean checkout.
+  grade_1250mhz`, `make lanes3`, 8 threads, two side by side). Runs N1, N2
+  and N3 signed them off with `--record`, which wrote their rows in
+  `runs/signoff.csv`: SIGNOFF PASS with 28, 29 (frozen included) and 28
+  checks. Two mutants of the new channel logic survived their bench.
+- The bench of `a1fd239` checks the earliest start of a second write and
+  the start of a read-back in test mode, and catches both. Runs N4, N5 and
+  N6 signed off the same three databases with it, the record compared
+  against N's rows: SIGNOFF PASS with 29, 30 and 29 checks, mutants 93.3%,
+  93.3% and 90% of all (`runs/release_1_3.rst`).
+- The clock report and every project check pass on all three databases,
+  `make mutant_26` passes on the derivative's sources, and the views of each
+  (`make views`, `make views_1250mhz`, `make views_lanes3`) were written
+  from its database and read back. The views runs found every stage up to
+  date by content at `a6bf2c1`, whose RTL and flow equal `a1fd239`'s.
+- Run F18, `make -j2 signoff NUM_THREADS=8` in a fresh clone of `800be5b`
+  with an empty build folder, built all three releases from synthesis in
+  2 hours 22 minutes and gave SIGNOFF PASS for 1.3 (28 checks), 2.2 (29) and
+  3.2 (28), record included, with the bench before `a1fd239`. The lock check
+  had nothing to judge in a clone outside the project's folder, and passed
+  in N4 to N6. The clock report, every project check and `make mutant_26`
+  passed, and the synthesized netlists and the routed databases equal M1's,
+  M2's and M3's byte for byte, so the figures below hold for `a1fd239`,
+  which changes only the bench and documents.
+- CI, `.ci/run` with an empty HOME in a fresh clone of `a1fd239`, passed
+  in 722 s (run B11). The faulty copies of the gating and error capture
+  benches failed there as required.
 
 The outlines are fixed: core 234.954 x 146.610 um and die 239.274 x
 150.930 um for the two-lane releases, core 286.038 x 178.740 um and die
@@ -91,7 +106,7 @@ The outlines are fixed: core 234.954 x 146.610 um and die 239.274 x
 | Four-state reset, RTL and final netlist | no control output X | pass | pass | pass |
 | Outline | fixed at RTL freeze | die 36,114 um2, 55.5% utilization | 1.3's, 55.4% | die 53,153 um2 (its own), 56.0% |
 | Cells | at most 42,000 | 20,869 synthesized, 27,448 routed | 20,869 synthesized, 27,110 routed | 29,634 synthesized, 41,709 routed (ceiling 60,000) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | 86.7%, 85% | 86.7%, 95% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% (N4) | 93.3%, 85% (N5) | 90%, 95% (N6) |
 | Coverage | 90% of lines and branches | 100% of lines and branches | 100% | 100% |
 
 Clock figures are the clock report's (`scripts/clock_report.tcl`,
@@ -120,9 +135,10 @@ Closed:
   with a sweep of command pairs across the release of `core_rst_n`, and its
   `scan_hold` run with a sweep of command pairs around a minimum fabric
   reset at 100 MHz on both clocks, which stops on the write data assertion
-  with the RTL of `1764866` and passes on the current one
+  with the RTL of `1764866` and passes on the current one, and checks the
+  earliest second write and the read-back start time there
   (`doc/testbench.rst`, `runs/release_1_3.rst`).
-- Releases 1.3, 2.2 and 3.2 (runs M1 to M3 and N1 to N3): design, bench,
+- Releases 1.3, 2.2 and 3.2 (runs M1 to M3, N4 to N6 and F18): design, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, every layout
   check and the record of sign-off pass, and so do the clock report, the
   project's checks and the views.
@@ -144,13 +160,6 @@ Closed:
 
 Open:
 
-- Sign-off's bench misses two mutants of the new channel logic in every
-  draw: `write_finish` left out of the write channel's busy term (26 in the
-  two-lane draws, 30 in the derivative's), and the inverted next state of
-  `read_running` (27 in the two-lane draws). Their only effect at the pins
-  is an access that starts one core cycle earlier or later, and the bench
-  does not yet check either start edge. Mutant rates stay above the limits
-  (86.7% of all in each release).
 - The grade's setup ends at +7.1 ps on the path from lane 0's
   `out_parity_error` flop to its port, against +83.6 ps on the worst output
   path of 2.1. The placer put the flop 47 um east of the inverter that
@@ -175,7 +184,9 @@ Open:
   in test mode also sits at one phase (core edges 2.3 ns before fabric
   edges). It checks nothing in shift on a netlist, where the flops carry
   chain data, and it does not check read data in test mode, where the SRAMs
-  are idle. The write data assertion exists only in the RTL, so sign-off's
+  are idle. Only the port trials reach the earliest second write, so a
+  one-cycle change that touched only the VRF, VLAN or LAG spacing would
+  pass, and read-back start times are checked on idle lanes only. The write data assertion exists only in the RTL, so sign-off's
   netlist runs and mutants do not see it.
 - Some flow scripts repeat code: the routing-layer setup of
   `flow/7_cts.tcl` in `flow/eco_clock.tcl`, the wire handling of
