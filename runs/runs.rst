@@ -122,7 +122,7 @@ N6     a1fd239 (34)  3        sign-off, 3.2       +137.1    0         +5.0      
                                                                                                       90% / 95%
 F18    800be5b (35)  2 and 3  sign-off, three     +7.1      0         +4.5         0         0        three SIGNOFF PASS, equal to M1   release_1_3.rst
                                                                                                       to M3, 2 h 22 min
-B11    a1fd239       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.0 minutes, all pass           release_1_3.rst
+B11    a1fd239       2 and 3  CI, fresh clone     n/a       n/a       n/a          n/a       n/a      12.0 minutes, all pass            release_1_3.rst
 =====  ============  =======  ==================  ========  ========  ===========  ========  =======  ================================  ======================
 
 (1) C4 ran the clock tree stage of commit bb0b1d2 on C2's placement, with
