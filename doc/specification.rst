@@ -317,10 +317,12 @@ testbench checks this with an assertion on the write data register. Address,
 ``ce_in`` and ``we_in`` keep single-cycle timing.
 
 The core raises the write acknowledge at T+k+1, one edge after the write
-edge, and the write ends at that edge whether or not its request is still
-high, so the next write's C comes at T+k+2 at the earliest. The fabric side
-ends the access when it sees the acknowledge, drops the request, and is free
-for the next write once the acknowledge has fallen.
+edge. The write ends at T+k+1 or T+7, whichever is later, whether or not its
+request is still high, so the next write's C comes at T+k+2 or T+8, whichever
+is later, at the earliest. T+7 is the last edge of the write schedule, which
+runs that long for every table. The fabric side ends the access when it sees
+the acknowledge, drops the request, and is free for the next write once the
+acknowledge has fallen.
 
 Read-back sequence
 ~~~~~~~~~~~~~~~~~~

@@ -228,14 +228,16 @@ In capture both commands must get OKAY after one wait state, and busy must
 clear with the aborted bit clear. A write trial must show exactly two write
 bubbles on ``in_ready``, since the core saw the first request. The second
 must come at least k+3 core cycles after the first, where k is the write
-offset of the first command's table. The specification ("Write sequence")
-ends the first write at its acknowledge edge T+k+1 even though the reset has
-dropped its request, and the next write's C comes one edge later at the
-earliest. The port trials reach that minimum with the current RTL, and the
+offset of the first command's table, because the first write still runs to
+its end even though the reset has dropped its request (specification, "Write
+sequence"). For a port entry this bound is the earliest second write that the
+specification allows, and the port trials reach it with the current RTL. The
 run fails if no capture trial does, because the bound would then be
-untested. Write busy may fall only after the second write's port-table edge,
-8 core cycles after its bubble. A read-back trial must show no bubble, and
-RDATA is not checked, because the macros are idle.
+untested. For the VRF, VLAN and LAG tables the specification's earliest
+second write is later than k+3, and the bench does not check it. Write busy
+may fall only after the second write's port-table edge, 8 core cycles after
+its bubble. A read-back trial must show no bubble, and RDATA is not checked,
+because the macros are idle.
 
 After the read-back trials, still in capture and with the lanes idle, each
 copy is read back four times, a port entry from even copies and a VRF entry

@@ -35,9 +35,8 @@ set. The read-back channel is busy while it asks a lane for a slot and, once
 a lane has taken it, until the lane's data has loaded the read register (the
 new flop ``read_running``). With the channel idle the start edge is the same
 as before. The assertion is unchanged. The specification now says when a
-write ends (the acknowledge edge T+k+1, so the next write's C comes at T+k+2
-at the earliest) and that each channel starts an access only once its last
-one has ended.
+write ends (Write sequence) and that each channel starts an access only once
+its last one has ended.
 
 The same builds carry two comment corrections in stage inputs. The scan
 stitch script now says that only the first stage of each two-flop
@@ -209,8 +208,8 @@ The bench's new checks, runs N4 to N6
 
 The two survivors of the new channel logic got a better test. After a fabric
 reset in test mode the bench now requires the second write's bubble at
-least k+3 core cycles after the first (the first write ends at its
-acknowledge edge), and the port trials reach that bound exactly. On idle
+least k+3 core cycles after the first (the first write runs at least to
+its acknowledge edge), and the port trials reach that bound exactly. On idle
 lanes each copy is read back four times after rests of 8 to 11 fabric
 cycles, and read busy must clear the same number of fabric cycles after
 every command (``doc/testbench.rst``). Copies of ``eif_access.sv`` with the

@@ -74,8 +74,9 @@ from a clean checkout rebuilds and signs off all three (run F18):
   had nothing to judge in a clone outside the project's folder, and passed
   in N4 to N6. The clock report, every project check and `make mutant_26`
   passed, and the synthesized netlists and the routed databases equal M1's,
-  M2's and M3's byte for byte, so the figures below hold for `a1fd239`,
-  which changes only the bench and documents.
+  M2's and M3's byte for byte, so the figures below hold for `a1fd239`
+  and the commits after it, which change only documents and one bench
+  comment.
 - CI, `.ci/run` with an empty HOME in a fresh clone of `a1fd239`, passed
   in 722 s (run B11). The faulty copies of the gating and error capture
   benches failed there as required.
@@ -136,7 +137,7 @@ Closed:
   `scan_hold` run with a sweep of command pairs around a minimum fabric
   reset at 100 MHz on both clocks, which stops on the write data assertion
   with the RTL of `1764866` and passes on the current one, and checks the
-  earliest second write and the read-back start time there
+  earliest second write to the port table and the read-back start time there
   (`doc/testbench.rst`, `runs/release_1_3.rst`).
 - Releases 1.3, 2.2 and 3.2 (runs M1 to M3, N4 to N6 and F18): design, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, every layout
@@ -184,10 +185,12 @@ Open:
   in test mode also sits at one phase (core edges 2.3 ns before fabric
   edges). It checks nothing in shift on a netlist, where the flops carry
   chain data, and it does not check read data in test mode, where the SRAMs
-  are idle. Only the port trials reach the earliest second write, so a
-  one-cycle change that touched only the VRF, VLAN or LAG spacing would
-  pass, and read-back start times are checked on idle lanes only. The write data assertion exists only in the RTL, so sign-off's
-  netlist runs and mutants do not see it.
+  are idle. After a VRF, VLAN or LAG write the bench holds the second
+  write's bubble only to k+3 core cycles after the first, which is earlier
+  than the specification's earliest second write (Write sequence), so a
+  change that started that write a few cycles early would pass. Read-back start times
+  are checked on idle lanes only. The write data assertion exists only in
+  the RTL, so sign-off's netlist runs and mutants do not see it.
 - Some flow scripts repeat code: the routing-layer setup of
   `flow/7_cts.tcl` in `flow/eco_clock.tcl`, the wire handling of
   `flow/11_eco.tcl` in `flow/eco_wires.tcl`, and the pin query of
